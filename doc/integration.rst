@@ -77,31 +77,39 @@ the insertion delay given in the Liberty model.
 
 ``rst_n`` and ``ring_rst_n`` are synchronized inside the block by two plain
 flops each, so each clock must run while its reset is low. The chip top holds
-``rst_n`` low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at least 8
-``ring_clk`` cycles. Either reset may be applied alone.
+``rst_n`` low for at least 8 ``clk`` cycles and 3 ``ring_clk`` cycles, and
+``ring_rst_n`` for at least 8 ``ring_clk`` cycles. Either reset may be applied
+alone.
 
 * After a core reset alone, both instruments are disabled. The host commits
   the configuration again with one ``ring_update`` pulse, since the chain
-  still holds the last frame unless it was shifted since.
+  still holds the last frame unless it was shifted since. The pulse may come
+  while ``rst_n`` is low: the ring then holds the commit and makes it after
+  the release. The host does not pulse ``ring_update`` in the 2 ``ring_clk``
+  cycles before it drives ``rst_n`` low, because such an update may be
+  cleared by the reset.
 * After a ring reset alone, the core keeps trading, and the host shifts a
   full frame before its next ``ring_update``.
 * After both resets, the host shifts a full frame and commits it.
 
 At power-up both resets must be asserted together, and ``rst_n`` must stay low
 until ``ring_rst_n`` has been low for at least 2 ``ring_clk`` edges. The ring's
-shadow, its valid bit and its commit flag power up in an unknown state, and a
-core that leaves reset before the ring reset has cleared them could take a
-random commit of a random frame.
+shadow, its valid bit, its commit flag and its held commit power up in an
+unknown state, and a core that leaves reset before the ring reset has cleared
+them could take a random commit of a random frame. The usual start-up order
+then works: release ``ring_rst_n``, shift the frame, pulse ``ring_update`` and
+release ``rst_n``. The commit is made after the core reset ends.
 
 Receiver duties
 ---------------
 
 The top-of-book receiver must return its full credit of 4 after each core
-reset, or the block sends no update again (design review R9). The block counts
-credits from the first cycle after its reset ends, which starts at the second
-``clk`` edge that samples ``rst_n`` high. ``ord_ready`` rises one cycle later,
-in the second cycle after the reset ends, so a receiver that cannot count
-those edges can start with the cycle in which ``ord_ready`` first rises. The
+reset, or the block sends no update again (design review R9). It returns them
+from the cycle in which ``ord_ready`` first rises after ``rst_n`` is released,
+which is the end of the core reset as seen at the ports (design review R16).
+The block counts credits from the cycle before that, the first cycle after its
+reset ends. A credit returned while ``rst_n`` is low or in the first two
+cycles after it rises can fall into the reset and be lost for good. The
 receiver buffers 4 records and returns one credit for each record it consumes.
 Credits beyond 4 are lost.
 

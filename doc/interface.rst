@@ -343,13 +343,15 @@ Configuration ring
        ``chain[0]``.
    * - ``ring_update`` = 1
      - ``shadow <= chain`` (the value before any shift on the same edge),
-       the shadow valid bit is set and the commit flag toggles.
+       the shadow valid bit is set and the commit flag toggles. While the
+       core is in reset, the toggle is held until the reset has ended (see
+       Resets).
 
 A host shifts the 300-bit frame bit 0 first, so that after 300 shifts frame
 bit *j* is in ``chain[j]``, and then raises ``ring_update`` for one
 ``ring_clk`` cycle. ``ring_update`` pulses are at least 20 ns apart. The
-core takes the new configuration within 4 ``clk`` cycles of the update edge
-(synchronizer, edge detector and capture). The next order then waits in I1
+core takes the new configuration within 4 ``clk`` cycles of the edge that
+toggles the commit flag (synchronizer, edge detector and capture). The next order then waits in I1
 until I2 is empty and one more cycle has passed, in which any flush is
 requested. The commit sequence is in Kohala-OB specification, section
 Configuration ring and commit.
@@ -426,7 +428,29 @@ is in reset.
 
 After a core reset, ``tob_credit`` is counted from the first cycle after
 reset, and ``ord_ready`` rises in the cycle after that, the second cycle after
-reset.
+reset. This rise is the end of the core reset as seen at the ports. The
+top-of-book receiver returns its credits after a core reset only from the
+cycle in which ``ord_ready`` first rises after ``rst_n`` is released, since
+the counter is out of reset by then. A credit returned earlier can fall into
+the reset and be lost, and the stream then stays short of credit until the
+next reset.
+
+``rst_n`` is held low for at least 8 ``clk`` cycles and 3 ``ring_clk``
+cycles. The ring samples ``rst_n`` through a synchronizer of its own and holds
+back any commit while it sees the core in reset, so that an update made during
+a core reset is not lost.
+
+* A ``ring_update`` pulsed at or after the falling edge of ``rst_n`` loads the
+  shadow at its edge. Its commit is made 3 or 4 ``ring_clk`` edges after
+  ``rst_n`` rises, when the core has left reset, and the core then captures the
+  frame. With several updates in one reset, the last frame is committed once.
+* A ``ring_update`` pulsed 2 or more ``ring_clk`` cycles before ``rst_n`` falls
+  is committed before the reset, which then clears the configuration.
+* The outcome of a ``ring_update`` in the 2 ``ring_clk`` cycles before
+  ``rst_n`` falls is free, and the host avoids it.
+
+A commit captured after a core reset finds the configuration registers clear,
+so it requests no flush.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -458,16 +482,20 @@ reset.
      - Not cleared. The edge detector follows the synchronizer,
        and the release makes no commit.
      - Not affected.
+   * - A ``ring_update`` during the reset
+     - Loads the shadow. The commit is held and made after the release.
+     - Ignored.
    * - Chain, ``ring_out``
      - Not affected.
      - Cleared. ``ring_out`` is 0.
-   * - Shadow, shadow valid bit, commit flag
+   * - Shadow, shadow valid bit, commit flag, held commit
      - Not affected.
      - Cleared. The flag's change is ignored because the valid bit is 0.
    * - First access after the reset
      - ``ord_ready`` rises in the second cycle after release, and an order
        offered earlier waits for it. A ``tob_credit`` pulse in the first
-       cycle after release is counted.
+       cycle after release is counted, and the receiver starts with the
+       cycle in which ``ord_ready`` rises.
      - ``ring_shift`` and ``ring_update`` act from the first ``ring_clk``
        cycle after release.
 
@@ -537,9 +565,11 @@ Where requests meet
    * - An order for an instrument whose flush is running.
      - It waits in the ingress until the flush ends. Orders behind it wait
        too.
-   * - A commit that reaches the core while the core is in reset.
-     - It is lost, and both instruments stay disabled. The host repeats
-       ``ring_update`` after the core reset ends.
+   * - A ``ring_update`` while ``rst_n`` is low.
+     - The commit is held in the ring and made after the core reset ends.
+       The core captures the last frame of the reset, and no flush runs.
+   * - A ``ring_update`` in the 2 ``ring_clk`` cycles before ``rst_n`` falls.
+     - Free: committed and then cleared by the reset, or committed after it.
    * - Both enabled instruments carry the same ID.
      - Index 0 takes the orders for that ID.
    * - A ``tob_credit`` pulse in the first cycle after the core reset.

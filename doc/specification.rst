@@ -58,7 +58,8 @@ gates and synchronizers sit behind wrappers.
      - Skid buffer, stages I1 and I2 with the split tick product, dispatch to
        the engines.
    * - ``ob_ring``
-     - The ``ring_clk`` chain, shadow, shadow valid bit and commit flag.
+     - The ``ring_clk`` chain, shadow, shadow valid bit, commit flag and held
+       commit.
    * - ``ob_config``
      - Commit synchronizer, capture, configuration registers and flush
        requests.
@@ -69,8 +70,8 @@ gates and synchronizers sit behind wrappers.
        ``tob_*`` port.
 
 The top instantiates ``u_ingress``, ``u_ring``, ``u_config``,
-``u_report_queue``, ``u_tob``, ``u_core_reset_sync``, ``u_ring_reset_sync``
-and the engines ``u_match0`` (instrument index 0) and ``u_match1`` (index 1).
+``u_report_queue``, ``u_tob``, ``u_core_reset_sync``, ``u_ring_reset_sync``,
+``u_core_reset_ring_sync`` and the engines ``u_match0`` (instrument index 0) and ``u_match1`` (index 1).
 ``LEVELS`` is a parameter of the top and passes to both engines.
 
 The units meet on these internal signals, fixed so that they can be written
@@ -91,6 +92,10 @@ apart.
    * - ``ring_rst``
      - reset synchronizer, ``ob_ring``
      - The same on ``ring_clk`` from ``ring_rst_n``.
+   * - ``core_rst_ring``
+     - reset synchronizer, ``ob_ring``
+     - The ring's view of the core reset, the same on ``ring_clk`` from
+       ``rst_n``. It only holds commits back.
    * - ``iss_valid``, ``iss_order``
      - ingress, engine
      - ``iss_valid`` marks the L cycle of ``iss_order``, which the ingress
@@ -634,7 +639,8 @@ The ring runs on ``ring_clk``. It is a 300-bit chain, a 300-bit shadow, a
 shadow valid bit and a commit flag. A host shifts a frame into the chain
 through ``ring_in``, bit 0 first, and reads the chain back at ``ring_out``.
 It then pulses ``ring_update``, which copies the chain into the shadow, sets
-the valid bit and toggles the flag. The frame holds 150 bits per instrument,
+the valid bit and toggles the flag, at once or, while the core is in reset,
+once the reset has ended (see below). The frame holds 150 bits per instrument,
 instrument 0 in bits 149:0 and instrument 1 in bits 299:150, and each half
 holds the enable, the ID, band_low, band_high and the three tick fields. The
 edge rules and the bit positions are in Kohala-OB interface, section
@@ -648,8 +654,8 @@ follows (design review R7).
 #. The core copies the shadow into its configuration registers at the edge
    that ends the cycle of the commit pulse, so the new configuration holds
    from the cycle after the pulse. The capture takes place even while I2
-   holds an order that waits for its engine. It comes well within the 4 core
-   cycles allowed, while the shadow cannot change.
+   holds an order that waits for its engine. It comes well within 4 core
+   cycles of the flag's toggle, while the shadow cannot change.
 #. ``cfg_hold`` rises at the same edge, and the next order waits in I1. An
    order that is still in I1 at that edge is checked later with the new
    configuration.
@@ -689,6 +695,29 @@ reset. A reset release thus makes no commit pulse. A ring reset clears the
 commit flag, which can look like a toggle, but it also clears the shadow valid
 bit, and the core ignores a commit of an invalid shadow.
 
+A ``ring_update`` during a core reset must not be lost, although the core
+ignores a commit pulse while it is in reset (design review R17). The ring
+therefore keeps its own view of the core reset, ``core_rst_ring``, from an
+``ob_sync`` on ``ring_clk`` that samples ``rst_n``. While that view shows the
+core in reset, an update loads the shadow and its valid bit as usual but does
+not toggle the flag. The commit is held in ``commit_held`` and made at the
+first ``ring_clk`` edge at which the view shows the core out of reset, the
+third or fourth edge after ``rst_n`` rises, by which time the core has left
+reset. Several updates during one reset commit the last frame, once. The view
+follows ``rst_n`` up to three ``ring_clk`` edges late, so a commit made in the
+three edges up to the one at which the view rises may have reached the core
+in reset. ``recent_commits`` records those edges, and such a commit is held
+and made again as well. A ring reset clears the held commit.
+
+At the host's ports this gives one rule. An update pulsed at or after the
+falling edge of ``rst_n`` takes effect after the core reset, and one pulsed 2
+or more ``ring_clk`` cycles before that edge takes effect before it and is
+cleared by it. Only an update in the 2 ``ring_clk`` cycles before ``rst_n``
+falls has a free outcome, and the host avoids it. ``rst_n`` must be low for at
+least 3 ``ring_clk`` cycles, so that the ring sees every core reset. The
+configuration registers are clear when a held commit is captured, so it
+requests no flush.
+
 Resets
 ------
 
@@ -698,15 +727,15 @@ register, and then acts as a synchronous reset. A domain is thus in reset from
 the second edge of its clock that samples its pin low, and it leaves reset at
 the second edge that samples the pin high. We do not assert the reset
 asynchronously. Each clock must therefore run while its reset is low. The
-testbench holds ``rst_n`` low for at least 8 ``clk`` cycles and
-``ring_rst_n`` for at least 8 ``ring_clk`` cycles.
+testbench holds ``rst_n`` low for at least 8 ``clk`` cycles and 3
+``ring_clk`` cycles, and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles.
 
 A core reset alone empties the books without reports, clears the report queue,
 the tops and the credit counter, and clears the configuration registers, so
-both instruments are disabled until the next ring update commits. The shadow
-is not touched. A ring reset alone clears the chain, the shadow, its valid bit
-and the commit flag, and the core keeps trading on its committed
-configuration. The ports accept no transfer from the second cycle in reset
+both instruments are disabled until the next ring update commits, which may
+come during the reset. The shadow is not touched. A ring reset alone clears
+the chain, the shadow, its valid bit, the commit flag and any held commit, and
+the core keeps trading on its committed configuration. The ports accept no transfer from the second cycle in reset
 until the logic behind them leaves reset. The port-level rules for each reset
 are in Kohala-OB interface, section Resets.
 
@@ -760,8 +789,9 @@ Clocking
 
 ``clk`` and ``ring_clk`` are asynchronous. The block divides neither, and no
 port takes a derived clock. The ring domain holds the chain, the shadow and
-its valid bit, the commit flag, ``ring_out`` and the ring reset synchronizer.
-Everything else is on ``clk``.
+its valid bit, the commit flag, the held commit, ``ring_out``, the ring reset
+synchronizer and the second synchronizer of ``rst_n``. Everything else is on
+``clk``.
 
 There is one crossing, from ring to core. The commit flag passes a two-flop
 synchronizer, and the shadow and its valid bit cross as data qualified by it.

@@ -59,6 +59,20 @@ module kohala_ob
 
   assign ring_rst = !ring_rst_n_synced;
 
+  // CORE RESET ON RING_CLK
+  logic core_rst_n_ring_synced;
+  logic core_rst_ring;
+
+  ob_sync #(
+    .WIDTH (1)
+  ) u_core_reset_ring_sync (
+    .clk (ring_clk),
+    .d   (rst_n),
+    .q   (core_rst_n_ring_synced)
+  );
+
+  assign core_rst_ring = !core_rst_n_ring_synced;
+
   // CONFIGURATION RING
   logic [RING_BITS-1:0] shadow;
   logic                 shadow_valid;
@@ -67,6 +81,7 @@ module kohala_ob
   ob_ring u_ring (
     .ring_clk     (ring_clk),
     .ring_rst     (ring_rst),
+    .core_rst     (core_rst_ring),
     .test_mode    (test_mode),
     .ring_in      (ring_in),
     .ring_shift   (ring_shift),

@@ -48,9 +48,9 @@ module ob_config
 
   assign commit_pulse = commit_synced ^ commit_seen;
 
-  // The shadow and its valid bit changed at the same ring_clk edge as the
-  // flag and hold for at least one ring_clk period. They are sampled here
-  // without a synchronizer.
+  // The shadow and its valid bit change only at a ring_update, never after the
+  // flag toggle that commits them, and hold for at least one ring_clk period
+  // after it. They are sampled here without a synchronizer.
   assign capture = commit_pulse && shadow_valid && !core_rst;
 
   // CONFIGURATION REGISTERS

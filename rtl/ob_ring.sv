@@ -4,6 +4,7 @@ module ob_ring
 (
   input  logic                 ring_clk,
   input  logic                 ring_rst,
+  input  logic                 core_rst,     // the core reset as seen on ring_clk
   input  logic                 test_mode,
   input  logic                 ring_in,
   input  logic                 ring_shift,
@@ -50,13 +51,32 @@ module ob_ring
   end
 
   // VALID AND COMMIT FLAG
+  // The core ignores a commit pulse during its reset. A commit is therefore held while the
+  // ring sees the core in reset, and made at the first edge after. The ring sees a core reset
+  // up to three edges late, so a commit made in those edges is held and made again as well.
+  logic       commit;
+  logic       commit_held;
+  logic [2:0] recent_commits;
+
+  assign commit = !core_rst && (update_enable || commit_held);
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       shadow_valid <= 1'b0;
       commit_flag <= 1'b0;
-    end else if (update_enable) begin
-      shadow_valid <= 1'b1;
-      commit_flag <= !commit_flag;
+      commit_held <= 1'b0;
+      recent_commits <= '0;
+    end else begin
+      if (update_enable) begin
+        shadow_valid <= 1'b1;
+      end
+      if (commit) begin
+        commit_flag <= !commit_flag;
+        commit_held <= 1'b0;
+      end else if (core_rst && (update_enable || recent_commits != '0)) begin
+        commit_held <= 1'b1;
+      end
+      recent_commits <= {recent_commits[1:0], commit};
     end
   end
 

@@ -46,7 +46,7 @@ reason = "The flow swaps the flops for scan flops and stitches 16 chains after p
 scheme = "synchroniser"
 modes = ["func"]
 from = ["rst_n"]
-reason = "Core reset pin, asynchronous at the pin, into the two-flop u_core_reset_sync."
+reason = "Core reset pin, asynchronous at the pin, into the two-flop u_core_reset_sync on clk and the two-flop u_core_reset_ring_sync on ring_clk."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -64,7 +64,7 @@ reason = "The ring's commit flag toggles once per ring_update and enters the cor
 scheme = "qualified"
 modes = ["func"]
 from = ["u_ring.shadow", "u_ring.shadow_valid"]
-reason = "The shadow and its valid bit change only with the commit flag and stay still for a ring_clk period, and the core captures them only on the commit pulse that the synchronized flag gives."
+reason = "The shadow and its valid bit change only at a ring_update, never after the commit flag toggle that commits them, and stay still for a ring_clk period after it. The core captures them only on the commit pulse that the synchronized flag gives."
 
 # STRUCTURE
 [[allow]]
