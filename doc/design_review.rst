@@ -13,6 +13,8 @@ The plan was then fixed, and Kohala-OB specification holds the result.
 The table keeps each finding with its failing case, its severity, the fix or
 the reason for none, and the testbench run or flow check that covers it. A
 later change to the architecture is reviewed the same way and adds rows here.
+R14 to R17 come from a second reading of the plan against the requirements,
+after the first layout. Each was then run as a directed test on the design.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +167,60 @@ later change to the architecture is reviewed the same way and adds rows here.
      - Reports carry the 1-bit instrument index, and the specification maps
        the index to the ID through the configuration.
      - Every run (report fields checked against the model).
+   * - R14
+     - Ask level 0 holds A (100). A buy of 60 leaves 40, whose write-back
+       reaches the single-port bank in the cycle in which a sell at A's price,
+       two cycles behind, writes its record there. The next buy reads the
+       bank in L and R, so neither a lost write nor a fixed delay works.
+     - high
+     - No change. The bank rules already give a two-entry write buffer that
+       drains in cycles without a read of the same macro, a bypass of the
+       newest buffered write into the output register, and deferrable R reads
+       that let a full buffer drain. An order writes at most one record, so
+       two entries are enough.
+     - ``forward`` (the case on all four books, with and without a sweep
+       into the next level, six gap patterns), and the testbench's bank
+       checker bound to every ``ob_bank``.
+   * - R15
+     - ``rpt_ready`` is low and orders stall in I1 and I2 when a commit
+       changes the tick. A capture within 4 cycles checks the I2 order's old
+       product against the new limit. A capture that waits for the drain has
+       no bound, so a later update or a ring reset mixes or loses the frame.
+     - high
+     - No change. The capture does not wait for the drain (R7). I1 registers
+       all that I2 takes from the configuration, and the next order waits in
+       I1, so each order sees one configuration, and the shadow cannot change
+       under the capture.
+     - ``ring_update`` (orders on the old tick only and on the new tick only
+       stalled in I2 and I1 at the commit, a stall of about 7,000 cycles with
+       a second frame committed in it, and a ring reset during a stall).
+   * - R16
+     - A receiver with two credits returns them in the first two cycles after
+       ``rst_n`` rises. Both fall into the core reset and are ignored, the
+       counter stays at 0 and no update is ever sent again.
+     - medium
+     - The counter already counts from the first cycle after reset, one cycle
+       before ``ord_ready`` rises. The interface now names that rise as the
+       end of the core reset at the ports, from which the receiver returns
+       its credit.
+     - ``core_reset`` (all four and then only two credits returned from the
+       cycle in which ``ord_ready`` rises, each spent, and exactly four
+       outstanding afterwards).
+   * - R17
+     - The host holds ``rst_n`` low, releases ``ring_rst_n``, shifts a frame,
+       pulses ``ring_update`` and releases ``rst_n``. The core ignores the
+       commit pulse in reset, so both instruments stay disabled, and an
+       update near the release may be taken or lost.
+     - high
+     - The ring samples ``rst_n`` through its own synchronizer and holds a
+       commit made while it sees the core in reset, or in the three
+       ``ring_clk`` edges before it saw it, until the release. ``rst_n`` is
+       held for at least 3 ``ring_clk`` cycles, and the host does not update
+       in the 2 ``ring_clk`` cycles before ``rst_n`` falls.
+     - ``core_reset`` (the start-up order, an update on the first
+       ``ring_clk`` edge of a reset, updates just before and just after the
+       release, two updates in one reset, and an update well before a reset
+       that clears it).
 
 The testbench runs named above are these.
 
