@@ -354,6 +354,8 @@ class KohalaOB:
         self.chain = 0
         self.shadow = 0
         self.shadow_valid = False
+        self.in_reset = False
+        self.commit_held = False
 
     # ingress checks in priority order
     def check(self, order):
@@ -396,9 +398,13 @@ class KohalaOB:
         for position in range(FRAME_BITS):
             self.shift_bit((frame >> position) & 1)
 
+    # An update while the core is in reset is held in the ring and committed when the reset ends.
     def update(self):
         self.shadow = self.chain
         self.shadow_valid = True
+        if self.in_reset:
+            self.commit_held = True
+            return []
         return self.commit()
 
     def commit(self):
@@ -415,15 +421,28 @@ class KohalaOB:
         return reports
 
     # resets
-    def core_reset(self):
+    def enter_reset(self):
         for engine in self.engines:
             engine.clear()
         self.config = [InstrumentConfig(), InstrumentConfig()]
+        self.in_reset = True
+
+    def leave_reset(self):
+        self.in_reset = False
+        if not self.commit_held:
+            return []
+        self.commit_held = False
+        return self.commit()
+
+    def core_reset(self):
+        self.enter_reset()
+        return self.leave_reset()
 
     def ring_reset(self):
         self.chain = 0
         self.shadow = 0
         self.shadow_valid = False
+        self.commit_held = False
 
     def tops(self):
         return self.engines[0].tops() + self.engines[1].tops()

@@ -12,16 +12,26 @@ module kohala_ob_tb;
   localparam int OP_CREDIT = 7;
   localparam int OP_MARK = 8;
   localparam int OP_WAIT = 9;
+  localparam int OP_STALL = 10;
+  localparam int OP_CORE_RELEASE = 11;
   localparam int OP_END = 15;
 
   localparam int F_SETTLE = 1;         // order waits until the last ring update has acted
   localparam int F_CONSECUTIVE = 2;    // order reports on consecutive cycles
   localparam int F_LATENCY = 4;        // isolated order whose first report is timed
+  localparam int F_HELD = 8;           // order taken while rpt_ready is still held low
   localparam int F_TOPS = 1;           // drain ends with a check of the latest tops
   localparam int F_CHECK_OUT = 1;      // shift checks ring_out against the old chain
   localparam int F_WITH_UPDATE = 2;    // update on the edge of the first shift
   localparam int F_EMPTY_TOPS = 1;     // first four records after reset are the empty tops
   localparam int F_RESET_CREDITS = 2;  // credits pulsed while the core is in reset
+  localparam int F_AT_READY = 4;       // credits returned from the cycle in which ord_ready rises
+  localparam int F_STAY = 8;           // rst_n stays low until the release step
+  localparam int F_UPDATE_FIRST = 16;  // ring_update at the first ring_clk edge after rst_n falls
+  localparam int F_QUIET_RING = 32;    // rst_n falls 3 ring_clk cycles or more after the last update
+  localparam int F_UPDATE_BEFORE = 1;  // release with the update edge that many cycles before rst_n rises
+  localparam int F_UPDATE_AFTER = 2;   // release with the update edge that many cycles after rst_n rises
+  localparam int F_ARM = 1;            // stall holds from here until the ring has served every request
   localparam int F_IGNORED = 1;        // shifts and updates driven while the ring is in reset
   localparam int F_START = 1;          // opens a throughput window
 
@@ -34,8 +44,12 @@ module kohala_ob_tb;
   localparam int CHECKPOINTS = 256;
   localparam int WINDOWS = 4;
   localparam int TIMEOUT_CYCLES = 20000;
+  localparam int STALL_CYCLES = 200;  // orders offered must fill the ingress within this
   localparam int HELD_ACCEPTS = 64;  // far above what the queue, engines and ingress can hold
   localparam realtime SETTLE_NS = 300.0;
+  localparam realtime RING_PERIOD_NS = 20.0;
+  localparam int QUIET_RING_CYCLES = 3;
+  localparam int POWER_ON_CYCLES = 64;  // 3 ring_clk cycles and more
   localparam realtime WATCHDOG_NS = 1000000.0;
 
   // CLOCKS
@@ -51,7 +65,7 @@ module kohala_ob_tb;
   // The ring clock starts off a clk edge so that the two drift against each other.
   initial begin
     #3.217;
-    forever #10.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   // DESIGN
@@ -100,7 +114,9 @@ module kohala_ob_tb;
     .ring_out   (ring_out)
   );
 
-  ob_tb_ring_host u_ring (
+  ob_tb_ring_host #(
+    .PERIOD_NS (RING_PERIOD_NS)
+  ) u_ring (
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_rst_n),
     .ring_in    (ring_in),
@@ -115,6 +131,7 @@ module kohala_ob_tb;
     .tob_valid (tob_valid),
     .tob_data  (tob_data),
     .accepted  (accepted),
+    .ord_ready (ord_ready),
     .tob_credit(tob_credit)
   );
 
@@ -221,6 +238,8 @@ module kohala_ob_tb;
   int          held_accepts = 0;
   bit          stalled = 1'b0;
   logic [127:0] stalled_data = '0;
+  int          ready_low_cycles = 0;
+  bit          stall_watch = 1'b0;
 
   always @(posedge clk) begin
     automatic int index;
@@ -236,6 +255,12 @@ module kohala_ob_tb;
       if (!core_active) begin
         if (ord_ready) fail("ord_ready high during core reset");
         if (rpt_valid) fail("rpt_valid high during core reset");
+      end
+
+      // ingress held full through the ring accesses of a stall
+      ready_low_cycles <= ord_ready ? 0 : ready_low_cycles + 1;
+      if (stall_watch && ord_ready) begin
+        fail("ord_ready rose before the ring accesses made during the stall were done");
       end
 
       // held report while not taken
@@ -379,9 +404,12 @@ module kohala_ob_tb;
     end
   endtask
 
+  realtime release_time = 0.0;
+
   task automatic wait_settled();
     int waited = 0;
-    while (u_ring.updates_done != u_ring.updates_requested || $realtime < u_ring.update_time + SETTLE_NS) begin
+    while (u_ring.updates_done != u_ring.updates_requested || $realtime < u_ring.update_time + SETTLE_NS ||
+           $realtime < release_time + SETTLE_NS) begin
       @(posedge clk);
       waited++;
       if (waited > 4 * TIMEOUT_CYCLES) fail("ring update never took place");
@@ -400,13 +428,81 @@ module kohala_ob_tb;
     end
   endtask
 
+  // The ring is left alone for the last QUIET_RING_CYCLES ring_clk cycles before rst_n falls, so that
+  // an update made before the reset is committed before it.
+  task automatic wait_ring_quiet();
+    wait_ring_idle();
+    while ($realtime < u_ring.update_time + QUIET_RING_CYCLES * RING_PERIOD_NS) @(negedge clk);
+  endtask
+
+  longint  reset_cycle = 0;
+  int      reset_hold = 0;
+  realtime reset_time = 0.0;
+
   task automatic core_reset(input int hold, input int flags, input int credits);
+    if ((flags & F_QUIET_RING) != 0) wait_ring_quiet();
+    if ((flags & F_UPDATE_FIRST) != 0) wait_ring_idle();
     @(negedge clk);
     rst_n = 1'b0;
-    u_tob.plan_reset(credits, (flags & F_RESET_CREDITS) != 0, (flags & F_EMPTY_TOPS) != 0);
-    repeat (hold) @(negedge clk);
+    reset_cycle = cycle;
+    reset_time = $realtime;
+    reset_hold = hold;
+    if ((flags & F_UPDATE_FIRST) != 0) u_ring.request_update_first();
+    u_tob.plan_reset(credits, (flags & F_RESET_CREDITS) != 0, (flags & F_EMPTY_TOPS) != 0,
+                     (flags & F_AT_READY) != 0);
+    if ((flags & F_UPDATE_FIRST) != 0) begin
+      wait (u_ring.updates_done == u_ring.updates_requested);
+      if (u_ring.update_time - reset_time > RING_PERIOD_NS) begin
+        fail($sformatf("ring_update acted %.3f ns after rst_n fell, not on the first ring_clk edge",
+                       u_ring.update_time - reset_time));
+      end
+      @(negedge clk);
+    end
+    if ((flags & F_STAY) == 0) core_release(0, 0, 1'b0);
+  endtask
+
+  // The ring announces the edge of an update half a ring_clk period ahead, and rst_n rises that
+  // many clk cycles after or before it.
+  task automatic core_release(input int flags, input int offset, input bit after_ring);
+    realtime target = 0.0;
+    int      announced;
+    if (after_ring) begin
+      wait_ring_idle();
+      @(negedge clk);
+    end
+    while (cycle - reset_cycle < reset_hold) @(negedge clk);
+    if ((flags & (F_UPDATE_BEFORE | F_UPDATE_AFTER)) != 0) begin
+      if (offset * period_ns >= RING_PERIOD_NS / 2.0) fail($sformatf("update offset of %0d cycles too large", offset));
+      announced = u_ring.updates_announced;
+      u_ring.request_update();
+      wait (u_ring.updates_announced != announced);
+      if ((flags & F_UPDATE_BEFORE) != 0) target = u_ring.announced_edge + offset * period_ns;
+      else target = u_ring.announced_edge - offset * period_ns;
+    end
+    while ($realtime < target) @(negedge clk);
     skip_to_marker();
     rst_n = 1'b1;
+    release_time = $realtime;
+  endtask
+
+  // The last orders offered fill the ingress behind a full engine, so ord_ready falls and stays low
+  // until the ring accesses that follow have acted.
+  task automatic stall(input int flags, input int settle);
+    int waited = 0;
+    if ((flags & F_ARM) != 0) begin
+      while (ready_low_cycles < 2) begin
+        @(posedge clk);
+        waited++;
+        if (waited > STALL_CYCLES) fail("ord_ready stayed high: the orders did not stall in the ingress");
+      end
+      if (ready_low == 0) fail("rpt_ready rose before the orders stalled in the ingress");
+      stall_watch = 1'b1;
+    end else begin
+      wait_ring_idle();
+      repeat (settle) @(posedge clk);
+      if (ready_low == 0) fail("rpt_ready rose before the ring accesses made during the stall had acted");
+      stall_watch = 1'b0;
+    end
   endtask
 
   // Each window holds orders offered back to back, and its figure is the share of the cycles
@@ -472,8 +568,9 @@ module kohala_ob_tb;
     load(case_name, "history", path);
     u_tob.load_history(path);
 
-    // power-on reset of the core
-    repeat (10) @(negedge clk);
+    // Power-on reset of the core. rst_n stays low until the ring reset has acted, so that the
+    // core takes no commit from the ring's power-up state.
+    repeat (POWER_ON_CYCLES) @(negedge clk);
     rst_n = 1'b1;
 
     for (step = 0; step < STIMULUS_SIZE; step++) begin
@@ -487,6 +584,9 @@ module kohala_ob_tb;
           repeat (argument) @(posedge clk);
           if ((flags & F_SETTLE) != 0) wait_settled();
           offer(data, flags);
+          if ((flags & F_HELD) != 0 && ready_low == 0) begin
+            fail($sformatf("order %0d was taken after rpt_ready rose, not while it was held low", data[31:0]));
+          end
         end
 
         OP_DRAIN, OP_END: begin
@@ -530,6 +630,8 @@ module kohala_ob_tb;
         OP_CREDIT: begin
           if (data[7:0] == 3) begin
             u_tob.pulse(int'(data[15:8]));
+          end else if (data[7:0] == 4) begin
+            u_tob.check_spent($sformatf("step %0d", step));
           end else begin
             u_tob.set_mode(int'(data[7:0]));
           end
@@ -545,6 +647,10 @@ module kohala_ob_tb;
         end
 
         OP_WAIT: repeat (argument) @(posedge clk);
+
+        OP_STALL: stall(flags, argument);
+
+        OP_CORE_RELEASE: core_release(flags, argument, 1'b1);
 
         default: fail($sformatf("step %0d: unknown stimulus code %0d", step, operation));
       endcase

@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
-module ob_tb_ring_host (
+module ob_tb_ring_host #(
+  parameter realtime PERIOD_NS = 20.0
+) (
   input  logic ring_clk,
   output logic ring_rst_n,
   output logic ring_in,
@@ -15,6 +17,7 @@ module ob_tb_ring_host (
   localparam int UPDATE = 1;
   localparam int RESET = 2;
   localparam int UPDATE_AND_SHIFT = 3;
+  localparam int UPDATE_FIRST = 4;
 
   typedef struct {
     int                    kind;
@@ -31,6 +34,8 @@ module ob_tb_ring_host (
   int       updates_requested = 0;
   int       updates_done = 0;
   realtime  update_time = 0.0;
+  int       updates_announced = 0;
+  realtime  announced_edge = 0.0;               // edge of a queued update, driven from a falling edge
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s", reason);
@@ -57,6 +62,14 @@ module ob_tb_ring_host (
     updates_requested++;
   endfunction
 
+  // The update is sampled on the first ring_clk edge after the call, and it skips the queue's wait
+  // for a falling edge.
+  function automatic void request_update_first();
+    requests.push_back('{UPDATE_FIRST, '0, 1'b0, 0});
+    requested++;
+    updates_requested++;
+  endfunction
+
   function automatic void request_reset(int hold, bit drive_ignored);
     requests.push_back('{RESET, '0, drive_ignored, hold});
     requested++;
@@ -76,13 +89,13 @@ module ob_tb_ring_host (
     forever begin
       wait (requested != served);
       request = requests.pop_front();
-      if ($realtime != aligned_time) begin
+      if ($realtime != aligned_time && (request.kind != UPDATE_FIRST || ring_clk)) begin
         @(negedge ring_clk);
       end
       case (request.kind)
         SHIFT: shift_frame(request.frame, request.flag, 1'b0);
         UPDATE_AND_SHIFT: shift_frame(request.frame, request.flag, 1'b1);
-        UPDATE: update();
+        UPDATE, UPDATE_FIRST: update();
         default: reset_ring(request.hold, request.flag);
       endcase
       served++;
@@ -115,6 +128,8 @@ module ob_tb_ring_host (
   // UPDATE
   task automatic update();
     ring_update <= 1'b1;
+    announced_edge = $realtime + PERIOD_NS / 2.0;
+    updates_announced++;
     @(posedge ring_clk);
     update_time = $realtime;
     updates_done++;

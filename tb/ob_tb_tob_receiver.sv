@@ -5,6 +5,7 @@ module ob_tb_tob_receiver (
   input  logic        tob_valid,
   input  logic [95:0] tob_data,
   input  int          accepted,
+  input  logic        ord_ready,
   output logic        tob_credit
 );
 
@@ -25,6 +26,9 @@ module ob_tb_tob_receiver (
   int          owed = 0;               // credits the receiver has not yet returned
   int          after_reset = CREDITS;  // credits returned from the first cycle after reset
   int          reset_credits = 0;
+  bit          at_ready = 1'b0;        // the next reset's credits wait for ord_ready to rise
+  int          ready_credits = 0;      // credits returned from the cycle in which ord_ready rises
+  bit          ready_started = 1'b0;
   int          extra_pulses = 0;
   bit          pulse_in_reset = 1'b0;
   int          sequence_next = 0;
@@ -99,10 +103,11 @@ module ob_tb_tob_receiver (
     wait (extra_pulses == 0);
   endtask
 
-  task automatic plan_reset(input int credits, input bit in_reset, input bit four_empty);
+  task automatic plan_reset(input int credits, input bit in_reset, input bit four_empty, input bit ready);
     after_reset = credits;
     pulse_in_reset = in_reset;
     empty_planned = four_empty;
+    at_ready = ready;
   endtask
 
   task automatic wait_empty_tops();
@@ -113,6 +118,19 @@ module ob_tb_tob_receiver (
       if (waited > 20000) begin
         fail($sformatf("only %0d of the four empty tops arrived after core reset", CREDITS - empty_pending));
       end
+    end
+  endtask
+
+  // With every book pending, the core must spend every credit it was given.
+  task automatic check_spent(input string where);
+    int waited = 0;
+    while (quiet < 64 || ready_credits != 0 || reset_credits != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) fail($sformatf("%s: top-of-book stream did not settle", where));
+    end
+    if (allowance != 0) begin
+      fail($sformatf("%s: %0d credits returned to the core were not used", where, allowance));
     end
   endtask
 
@@ -213,14 +231,22 @@ module ob_tb_tob_receiver (
       sequence_next = 0;
       seen = '0;
       if (releasing) begin
-        reset_credits = after_reset;
+        if (at_ready) begin
+          ready_credits = after_reset;
+          ready_started = 1'b0;
+        end else begin
+          reset_credits = after_reset;
+        end
         after_reset = CREDITS;
         pulse_in_reset = 1'b0;
+        at_ready = 1'b0;
       end
     end
 
     if (!active && !releasing) begin
       credit_next = pulse_in_reset && held >= 2 && (random_state[0] || releasing_soon);
+    end else if (ready_credits > 0) begin
+      credit_next = 1'b0;
     end else if (reset_credits > 0) begin
       credit_next = 1'b1;
       reset_credits--;
@@ -239,6 +265,16 @@ module ob_tb_tob_receiver (
       end
     end
     tob_credit <= credit_next;
+  end
+
+  // Credits held for ord_ready are driven from the falling edge of the cycle in which it is first
+  // seen high after the reset, and then in consecutive cycles.
+  always @(negedge clk) begin
+    if (ready_credits > 0 && (ready_started || ord_ready)) begin
+      ready_started = 1'b1;
+      ready_credits--;
+      tob_credit = 1'b1;
+    end
   end
 
 endmodule

@@ -26,16 +26,26 @@ OP_READY = 6
 OP_CREDIT = 7
 OP_MARK = 8
 OP_WAIT = 9
+OP_STALL = 10
+OP_CORE_RELEASE = 11
 OP_END = 15
 
 F_SETTLE = 1
 F_CONSECUTIVE = 2
 F_LATENCY = 4
+F_HELD = 8
 F_TOPS = 1
 F_CHECK_OUT = 1
 F_WITH_UPDATE = 2
 F_EMPTY_TOPS = 1
 F_RESET_CREDITS = 2
+F_AT_READY = 4
+F_STAY = 8
+F_UPDATE_FIRST = 16
+F_QUIET_RING = 32
+F_UPDATE_BEFORE = 1
+F_UPDATE_AFTER = 2
+F_ARM = 1
 F_IGNORED = 1
 F_START = 1
 
@@ -47,6 +57,7 @@ PROMPT = 0
 STARVE = 1
 RANDOM = 2
 PULSE = 3
+SPENT = 4
 
 ALTERNATING_WINDOW = 1
 SAME_INSTRUMENT_WINDOW = 2
@@ -66,6 +77,11 @@ ID1 = 0x2A02
 ID_OTHER = 0x3C05
 ID_UNKNOWN = 0x7777
 MID = [1000, 5000]
+
+# Thirteen one-report orders on one instrument, taken while rpt_ready is low, fill the report queue
+# up to its hold and the engine's slot and waiting place. The bench fails the run when the three
+# orders behind them do not stall in I2, I1 and the skid buffer.
+STALL_FILLERS = 13
 
 
 # CASE BUILDER
@@ -218,12 +234,24 @@ class Case:
         self.shift(config0, config1)
         self.update()
 
-    def core_reset(self, hold=12, flags=0, credits=4):
-        self.model.core_reset()
+    # rst_n is held low for at least 8 clk cycles and 3 ring_clk cycles.
+    def core_reset(self, hold=64, flags=0, credits=4):
+        self.model.enter_reset()
+        if flags & F_UPDATE_FIRST:
+            self.model.update()
         for stream in self.streams:
             stream.append(MARK_RESET)
         self.mark_history()
         self.step(OP_CORE_RESET, flags, hold, credits)
+        if not flags & F_STAY:
+            self.commit(self.model.leave_reset)
+
+    # An update a few cycles after rst_n rises still finds the ring's view of the reset set.
+    def core_release(self, flags=0, offset=0):
+        if flags & (F_UPDATE_BEFORE | F_UPDATE_AFTER):
+            self.model.update()
+        self.commit(self.model.leave_reset)
+        self.step(OP_CORE_RELEASE, flags, offset)
 
     def ring_reset(self, hold=10, ignored=False):
         self.model.ring_reset()
@@ -235,6 +263,9 @@ class Case:
 
     def credit(self, mode, pulses=0):
         self.step(OP_CREDIT, 0, 0, mode | (pulses << 8))
+
+    def stall(self, arm, settle=40):
+        self.step(OP_STALL, F_ARM if arm else 0, settle)
 
     def open_window(self, window):
         self.step(OP_MARK, F_START, 0, window)
@@ -728,6 +759,31 @@ def forward(case):
                     case.sell(index, 1 << 10, 0, MARKET)
                     case.drain(tops=False)
 
+    # A partial fill's write-back and the next order's join land on the same macro, and the order
+    # after them reads both records in L and R. The gaps move the join and the read against the
+    # write-back by a cycle or two.
+    clear_books(case)
+    for index, side in BOOKS:
+        deeper = 1 if side == SELL else -1
+        price = MID[index] + deeper * 60
+        for sweep_on in (False, True):
+            for join_gap, read_gap in ((0, 0), (0, 1), (1, 0), (0, 2), (2, 0), (1, 1)):
+                case.send(index, side, 100, price)
+                if sweep_on:
+                    case.send(index, side, 30, price + deeper)
+                case.drain(tops=False)
+                joined = case.random.randint(20, 50)
+                case.send(index, 1 - side, 60, price)
+                case.send(index, side, joined, price, gap=join_gap)
+                if sweep_on:
+                    case.send(index, 1 - side, 40 + joined + 12, price + deeper, gap=read_gap)
+                else:
+                    case.send(index, 1 - side, 40 + joined // 2, price, gap=read_gap)
+                case.send(index, 1 - side, 5, price + (deeper if sweep_on else 0))
+                case.drain(tops=False)
+                clear_books(case, [(index, side)])
+        case.drain()
+
     # dense back-to-back traffic around two prices
     for mode in ("same", "alternating"):
         for number in range(300):
@@ -1042,7 +1098,17 @@ def backpressure(case):
 
 
 def core_reset(case):
-    start(case)
+    config0, config1 = base_configs()
+
+    # R17: start-up order, with rst_n low, then the ring reset, a frame shifted and committed, and
+    # rst_n released. The ring holds the commit until the core leaves reset.
+    case.wait(300)
+    case.core_reset(flags=F_EMPTY_TOPS | F_STAY)
+    case.ring_reset()
+    case.shift(config0, config1)
+    case.update()
+    case.core_release()
+    case.buy(0, 1, 1, instrument=ID_UNKNOWN, flags=F_SETTLE)
     populate(case, 0, levels=5, per_level=2)
     populate(case, 1, levels=5, per_level=2)
     case.drain()
@@ -1052,7 +1118,7 @@ def core_reset(case):
     alternating_traffic(case, 60)
     case.ready(low=80)
     alternating_traffic(case, 30)
-    case.core_reset(hold=12, flags=F_EMPTY_TOPS | F_RESET_CREDITS, credits=2)
+    case.core_reset(flags=F_EMPTY_TOPS | F_RESET_CREDITS, credits=2)
 
     # the first order after reset, then both instruments disabled
     case.buy(0, 5, MID[0] + 10)
@@ -1081,37 +1147,94 @@ def core_reset(case):
     alternating_traffic(case, 200)
     case.drain()
 
-    # R9: the sender holds every credit when the reset comes. A commit that lands during the
-    # reset is lost, so the instruments stay disabled until the next update.
-    case.update()
-    case.core_reset(hold=150, flags=F_EMPTY_TOPS, credits=4)
+    # R9: the sender holds every credit when the reset comes. The update on the first ring_clk
+    # edge after rst_n falls is committed when the reset ends, so both instruments trade again.
+    case.core_reset(hold=150, flags=F_EMPTY_TOPS | F_UPDATE_FIRST, credits=4)
     case.drain()
-    case.buy(0, 5, MID[0])
+    case.buy(0, 5, MID[0], flags=F_SETTLE)
     case.buy(1, 5, MID[1])
-    case.drain()
-    case.update()
-    case.buy(1, 5, MID[1], flags=F_SETTLE)
     alternating_traffic(case, 100)
     case.drain()
 
     # reset while a flush waits behind a sweep
-    # The commit lands during instrument 1's long sweep, and the reset comes before the sweep ends.
+    # The commit lands during instrument 1's long sweep, and the reset comes three ring_clk
+    # cycles later, before the sweep ends. The reset clears the commit.
     for level in range(case.model.levels):
         for _ in range(10):
             case.sell(1, case.random.randint(1, 50), MID[1] + 20 + level)
     case.drain()
-    config0, _ = base_configs()
     case.shift(config0, InstrumentConfig.make(ID_OTHER))
     case.wait(5600)
     case.buy(1, QUANTITY_MAX, 0, MARKET)
     case.update()
-    case.wait(60)
-    case.core_reset(hold=12, flags=F_EMPTY_TOPS, credits=4)
+    case.core_reset(flags=F_EMPTY_TOPS | F_QUIET_RING)
+    case.drain()
+    case.buy(1, 5, MID[1], instrument=ID_OTHER, flags=F_SETTLE)
     case.drain()
     case.update()
     case.ids = [ID0, ID_OTHER]
     case.buy(1, 5, MID[1], flags=F_SETTLE)
     alternating_traffic(case, 100)
+    case.drain()
+
+    # updates a few cycles before and after rst_n rises, both committed when the reset ends
+    for flags in (F_UPDATE_BEFORE, F_UPDATE_AFTER):
+        case.core_reset(flags=F_EMPTY_TOPS | F_STAY)
+        case.core_release(flags, offset=3)
+        case.buy(0, 5, MID[0], flags=F_SETTLE)
+        case.sell(1, 5, MID[1])
+        alternating_traffic(case, 40)
+        case.drain()
+
+    # several updates in one reset: the last frame holds
+    case.core_reset(flags=F_EMPTY_TOPS | F_STAY)
+    case.shift(InstrumentConfig.make(ID_OTHER, tick=7), InstrumentConfig.make(ID1, enable=0))
+    case.update()
+    case.shift(config0, InstrumentConfig.make(ID1, tick=5))
+    case.update()
+    case.core_release()
+    case.ids = [ID0, ID1]
+    case.buy(0, 5, MID[0] - 3, flags=F_SETTLE)
+    case.buy(1, 5, MID[1] - 5)
+    case.buy(1, 5, MID[1] - 3)
+    case.buy(0, 5, MID[0], instrument=ID_OTHER)
+    alternating_traffic(case, 40)
+    case.drain()
+
+    # an update three ring_clk cycles before the reset is committed and then cleared by it
+    case.configure(config0, config1)
+    case.buy(0, 5, MID[0] - 7, flags=F_SETTLE)
+    case.update()
+    case.core_reset(flags=F_EMPTY_TOPS | F_QUIET_RING)
+    case.buy(0, 5, MID[0], flags=F_SETTLE)
+    case.buy(1, 5, MID[1])
+    case.drain()
+
+    # R16: credits returned from the cycle in which ord_ready rises, all four and then only two.
+    # With every book pending the core must spend each one, and the two missing are pulsed later.
+    for credits in (4, 2):
+        case.credit(STARVE)
+        case.core_reset(flags=F_EMPTY_TOPS | F_AT_READY | F_UPDATE_FIRST, credits=credits)
+        case.wait(100)
+        case.credit(SPENT)
+        if credits < 4:
+            case.credit(PULSE, 4 - credits)
+            case.wait(100)
+            case.credit(SPENT)
+        case.credit(PROMPT)
+        case.drain(tops=False)
+        case.buy(0, 1, 1, instrument=ID_UNKNOWN, flags=F_SETTLE)
+        populate(case, 0, levels=3, per_level=2)
+        populate(case, 1, levels=3, per_level=2)
+        alternating_traffic(case, 60)
+        case.drain()
+
+        # exactly four credits outstanding: a starved receiver gets four records
+        case.credit(STARVE)
+        alternating_traffic(case, 40)
+        case.credit(SPENT)
+        case.credit(PROMPT)
+        case.drain()
     case.end()
 
 
@@ -1240,6 +1363,54 @@ def ring_update(case):
     case.buy(0, 5, MID[0], flags=F_SETTLE)
     case.configure(config0, config1)
     case.ids = [ID0, ID1]
+    case.buy(0, 5, MID[0], flags=F_SETTLE)
+
+    # Commits while orders stall in the ingress. Report back-pressure fills instrument 0's engine
+    # with immediate-or-cancel fillers, and the last three orders wait in I2, in I1 and in the
+    # skid buffer when ring_update comes. The order in I2 is checked with the old configuration
+    # and the two behind it with the last frame committed. The model commits before those two,
+    # and the bench makes the ring accesses once ord_ready has fallen.
+    def stalled_commit(frames, held, waiting, low, ring_reset=False):
+        case.shift(frames[0], config1)
+        case.wait(5600)
+        case.ready(low=low)
+        for _ in range(STALL_FILLERS):
+            case.sell(0, 1, 1200, IOC, flags=F_HELD)
+        case.buy(0, 1, held, flags=F_HELD)
+        mark = len(case.steps)
+        case.update()
+        for frame in frames[1:]:
+            case.shift(frame, config1)
+            case.update()
+        if ring_reset:
+            case.ring_reset()
+        ring_steps = case.steps[mark:]
+        del case.steps[mark:]
+        for price in waiting:
+            case.buy(0, 1, price, flags=F_HELD)
+        case.stall(arm=True)
+        case.steps += ring_steps
+        case.stall(arm=False)
+        case.drain()
+        case.sell(0, QUANTITY_MAX, 0, MARKET)
+        case.drain()
+
+    # Tick 4 to 6 and back. Price 904 is on tick 4 only and 906 on tick 6 only.
+    case.configure(InstrumentConfig.make(ID0, tick=4), config1)
+    case.sell(0, QUANTITY_MAX, 0, MARKET, flags=F_SETTLE)
+    stalled_commit([InstrumentConfig.make(ID0, tick=6)], 904, (904, 906), 400)
+    stalled_commit([InstrumentConfig.make(ID0, tick=4)], 904, (904, 906), 400)
+
+    # A second frame shifted and committed during a stall longer than the shift. The orders behind
+    # I2 take the second frame whole (905 lies in its band and on its tick, and outside the first
+    # frame's band and off its tick).
+    first = InstrumentConfig.make(ID0, 950, 2000, tick=6)
+    second = InstrumentConfig.make(ID0, 800, 990, tick=5)
+    stalled_commit([first, second], 904, (905, 996), 7000)
+
+    # a ring reset during the stall keeps the commit made before it
+    stalled_commit([InstrumentConfig.make(ID0, tick=3)], 905, (903, 999), 800, ring_reset=True)
+    case.configure(config0, config1)
     case.buy(0, 5, MID[0], flags=F_SETTLE)
     alternating_traffic(case, 100)
     case.end()

@@ -448,6 +448,59 @@ class ConfigurationTest(unittest.TestCase):
         self.assertEqual(kinds(orders.buy(1, 8)), [REST])
         self.assertEqual(kinds(orders.sell(1, 6, instrument=ID1)), [REST])
 
+    def test_update_in_core_reset_is_committed_at_release(self):
+        core = configured()
+        orders = Builder(core)
+        orders.sell(3, 8)
+        core.enter_reset()
+        core.shift_frame(pack_frame(InstrumentConfig.make(0x2222), InstrumentConfig.make(ID1)))
+        self.assertEqual(core.update(), [])
+        self.assertEqual(orders.buy(1, 8, instrument=0x2222)[0].resting_id, INSTRUMENT)
+        self.assertEqual(core.leave_reset(), [])
+        self.assertEqual(kinds(orders.buy(1, 8, instrument=0x2222)), [REST])
+        self.assertEqual(orders.buy(1, 8, instrument=ID0)[0].resting_id, INSTRUMENT)
+
+    def test_last_update_of_a_reset_holds(self):
+        core = configured()
+        orders = Builder(core)
+        core.enter_reset()
+        core.shift_frame(pack_frame(InstrumentConfig.make(ID0, tick=7), InstrumentConfig.make(ID1, enable=0)))
+        core.update()
+        core.shift_frame(pack_frame(InstrumentConfig.make(ID0, tick=5), InstrumentConfig.make(ID1)))
+        core.update()
+        self.assertEqual(core.leave_reset(), [])
+        self.assertEqual(orders.buy(1, 14)[0].resting_id, TICK)
+        self.assertEqual(kinds(orders.buy(1, 15)), [REST])
+        self.assertEqual(kinds(orders.buy(1, 14, instrument=ID1)), [REST])
+        self.assertEqual(core.leave_reset(), [])
+
+    def test_update_before_core_reset_is_cleared(self):
+        core = configured()
+        orders = Builder(core)
+        self.assertEqual(core.update(), [])
+        self.assertEqual(core.core_reset(), [])
+        self.assertEqual(orders.buy(1, 8)[0].resting_id, INSTRUMENT)
+
+    def test_ring_reset_drops_a_held_commit(self):
+        core = configured()
+        orders = Builder(core)
+        core.enter_reset()
+        core.update()
+        core.ring_reset()
+        self.assertEqual(core.leave_reset(), [])
+        self.assertEqual(orders.buy(1, 8)[0].resting_id, INSTRUMENT)
+
+    def test_start_up_order_commits_at_release(self):
+        core = configured()
+        orders = Builder(core)
+        core.enter_reset()
+        core.ring_reset()
+        core.shift_frame(pack_frame(InstrumentConfig.make(ID0), InstrumentConfig.make(ID1)))
+        self.assertEqual(core.update(), [])
+        self.assertEqual(orders.buy(1, 8)[0].resting_id, INSTRUMENT)
+        self.assertEqual(core.leave_reset(), [])
+        self.assertEqual(kinds(orders.buy(1, 8)), [REST])
+
     def test_commit_of_unchanged_frame(self):
         core = configured()
         orders = Builder(core)
@@ -521,6 +574,21 @@ class TopHistoryTest(unittest.TestCase):
         case.core_reset()
         self.assertEqual(history_entries(case)[start:], [("mark", 1)] + [
             (case.orders, book, Top()) for book in range(4)])
+
+    def test_update_on_reset_edge_commits_after_release(self):
+        case = self.started()
+        case.sell(0, 3, 110)
+        case.core_reset(flags=gen_cases.F_UPDATE_FIRST)
+        self.assertEqual(case.model.config[0].instrument_id, gen_cases.ID0)
+        self.assertEqual(case.steps[-1][0] >> 28, gen_cases.OP_CORE_RESET)
+
+    def test_release_step_follows_the_held_update(self):
+        case = self.started()
+        case.core_reset(flags=gen_cases.F_STAY)
+        self.assertEqual(case.model.config[0].enable, 0)
+        case.core_release(gen_cases.F_UPDATE_BEFORE, offset=3)
+        self.assertEqual(case.model.config[1].instrument_id, gen_cases.ID1)
+        self.assertEqual(case.steps[-1][0], (gen_cases.OP_CORE_RELEASE << 28) | (gen_cases.F_UPDATE_BEFORE << 20) | 3)
 
     def test_rejected_order_leaves_no_entry(self):
         case = self.started()
