@@ -38,7 +38,6 @@
     "files": [
       "tb/ob_tb_ring_host.sv",
       "tb/ob_tb_tob_receiver.sv",
-      "tb/ob_tb_bank_checker.sv",
       "tb/kohala_ob_tb.sv"
     ],
     "inc": [],

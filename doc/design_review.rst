@@ -179,8 +179,8 @@ after the first layout. Each was then run as a directed test on the design.
        that let a full buffer drain. An order writes at most one record, so
        two entries are enough.
      - ``forward`` (the case on all four books, with and without a sweep
-       into the next level, six gap patterns), and the testbench's bank
-       checker bound to every ``ob_bank``.
+       into the next level, six gap patterns), and the bank's assertion that
+       no write meets a full buffer that cannot drain.
    * - R15
      - ``rpt_ready`` is low and orders stall in I1 and I2 when a commit
        changes the tick. A capture within 4 cycles checks the I2 order's old
