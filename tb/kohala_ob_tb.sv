@@ -569,9 +569,12 @@ module kohala_ob_tb;
     u_tob.load_history(path);
 
     // Power-on reset of the core. rst_n stays low until the ring reset has acted, so that the
-    // core takes no commit from the ring's power-up state.
+    // core takes no commit from the ring's power-up state. The design's assertions wait for it,
+    // because their disable condition is unknown at the first edges in a four-state simulator.
+    $assertoff;
     repeat (POWER_ON_CYCLES) @(negedge clk);
     rst_n = 1'b1;
+    $asserton;
 
     for (step = 0; step < STIMULUS_SIZE; step++) begin
       operation = int'(stimulus[step][159:156]);
