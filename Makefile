@@ -51,7 +51,7 @@ check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(PLACED_DEF)
 
 # Every project check must refuse its bad case.
-check-cases: reset-check-fault
+check-cases: reset-check-fault bench-fault
 	$(MAKE) equivalence-fault EQ_NETLIST=$(PLACED_NETLIST)
 	! $(PYTHON) scripts/check_withdrawn_shape.py tests/cases/withdrawn_shape.v
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.def
@@ -76,7 +76,7 @@ doc-picture: $(LAYOUT_DIR)/pictures/final.png
 	convert $< -resize 640x -colors 64 PNG8:doc/layout.png
 
 # CONTINUOUS INTEGRATION
-ci: memories signoff-function layout-ci signoff-early
+ci: memories bench signoff-function layout-ci signoff-early
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 	$(MAKE) check-shapes check-slvt reset-check check-cases
 	$(MAKE) scan-check SCAN_NETLISTS=$(PLACED_NETLIST)
