@@ -228,11 +228,14 @@ The testbench runs named above are these.
   gives the switching activity for power
 * ``latency``, isolated orders of each outcome, largest first-report latency
 * ``sweep``, sweeps within and across levels on both sides
-* ``forward``, the forwarding cases of the engine
+* ``forward``, the forwarding cases of the engine and of the order banks
 * ``limits``, full level, full array and eviction
 * ``rejects``, reject codes 1 to 5
 * ``backpressure``, report back-pressure and credit starvation
 * ``core_reset`` and ``ring_reset``, each reset alone in mid-traffic and an
-  access in the first cycle after it
-* ``ring_update``, configuration changes in mid-traffic
+  access in the first cycle after it, and in ``core_reset`` ring updates at
+  each point of a core reset and credit returned from the rise of
+  ``ord_ready``
+* ``ring_update``, configuration changes in mid-traffic and under stalled
+  orders
 * ``random`` with seeds 1 and 2, random traffic checked against the model

@@ -3,16 +3,16 @@ kohala_ob,bench_alternating_orders_per_cycle,1
 kohala_ob,bench_cycles,10353
 kohala_ob,bench_report_latency_cycles,7
 kohala_ob,bench_same_instrument_orders_per_cycle,0.503
-kohala_ob,cell_area_um2,9560.41
+kohala_ob,cell_area_um2,9576.23
 kohala_ob,core_area_um2,30337.6
 kohala_ob,die_area_um2,31901.5
-kohala_ob,excepted_endpoints,1240
+kohala_ob,excepted_endpoints,1244
 kohala_ob,exceptions,8
-kohala_ob,hold_slack_ns,0.005793
+kohala_ob,hold_slack_ns,0.0093
 kohala_ob,max_delays_ns,1.111
 kohala_ob,period_ns,1.111
-kohala_ob,power_mw,117.689
-kohala_ob,setup_slack_ns,0.048785
-kohala_ob,synth_cells,52793
-kohala_ob,timed_endpoints,50302
-kohala_ob,wire_length_um,483654
+kohala_ob,power_mw,117.67
+kohala_ob,setup_slack_ns,0.05254
+kohala_ob,synth_cells,52848
+kohala_ob,timed_endpoints,50326
+kohala_ob,wire_length_um,485787
