@@ -83,3 +83,12 @@ track. A record of each run follows the table.
      - 0
      - M4.S.2 open (in the macro)
      - die 223.78 x 142.56 um, 52,848 cells
+   * - r08
+     - 509bf73
+     - full sign-off, clean checkout
+     - +52.5
+     - 0
+     - +9.3
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um, 52,848 cells

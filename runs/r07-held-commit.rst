@@ -78,3 +78,16 @@ The project's own checks passed on this build:
 
 ``make ci`` through ``.ci/run`` with an empty home folder passed in a fresh
 clone of the same commit.
+
+Three more draws of the DRC sample (``signoff run ... --only drc --seed N``
+for seeds 2, 3 and 4, 69 windows each) ran on the same layout. Each failed
+M4.S.2 alone, with 322, 360 and 250 markers, and the stand-in check placed
+every one of them in the macro's own gaps. The draws may overlap, so they do
+not add up to a count of checked windows.
+
+r08 repeated ``make signoff SIGNOFF_JOBS=8`` in a fresh clone of commit
+509bf73, which adds the testbench's assertion switch and the four-state
+testbench runs. The layout and every recorded figure came out equal to r07,
+the project's checks passed again, and the command ended in ``SIGNOFF OPEN
+kohala_ob (not signed off): 27 passed; open: drc``. ``make ci`` passed in a
+fresh clone of that commit, the 12 four-state runs included.
