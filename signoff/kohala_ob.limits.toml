@@ -79,3 +79,9 @@ min = 1.0
 [[goal]]
 figure = "bench_same_instrument_orders_per_cycle"
 min = 0.5
+
+# OUTLINE
+# Fixed at RTL freeze: about 1.6:1 at 53% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 31902

@@ -77,12 +77,6 @@ what = "constant_output"
 names = ["tob_data[73]", "tob_data[74]", "tob_data[75]", "tob_data[76]", "tob_data[77]", "tob_data[78]", "tob_data[79]"]
 reason = "Bits 79:73 of the top-of-book record are zero by the record format."
 
-# OUTLINE
-# Fixed at RTL freeze: 1.6:1 at 53% starting utilization of the frozen netlist
-[[goal]]
-figure = "die_area_um2"
-max = 31902
-
 # RETIMED
 [[retimed]]
 registers = ["u_ingress.stage1_sum*", "u_ingress.stage1_carry*"]
