@@ -269,8 +269,12 @@ free, a checker compares the stream of each index separately.
 Top-of-book updates
 -------------------
 
-``tob_valid`` is high for one cycle per record, and ``tob_data`` is valid in
-that cycle only. There is no ready signal. The core sends only while it holds
+``tob_valid`` is high for one cycle per record. There is no ready signal.
+Between records ``tob_data`` holds the record last sent, so a receiver may
+sample it late. A core reset may change ``tob_data`` without ``tob_valid`` at
+the edges that start and end the first cycle in reset (section Resets), and it
+holds from then until the next record. Before the first record after power-up
+it is unknown. The core sends only while it holds
 credit, and each record sent takes one credit. The receiver returns a credit
 with a one-cycle pulse on ``tob_credit``, which the core samples on each
 ``clk`` edge.
