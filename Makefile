@@ -57,6 +57,7 @@ check-cases: reset-check-fault bench-fault
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.def
 	$(MAKE) scan-check-case SCAN_NETLISTS=$(PLACED_NETLIST)
 	! $(PYTHON) scripts/check_macro_spacing.py --lef $(MACRO_LEF) --def $(PLACED_DEF) --violations tests/cases/macro_spacing_stray.txt
+	! $(PYTHON) scripts/port_timing.py --modes func --corners slow --tsv /dev/null --out /dev/null tests/cases/port_timing_no_ring.tsv
 
 # SIGN-OFF
 signoff-function:
