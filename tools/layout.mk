@@ -1,3 +1,7 @@
+# The hand-off rules read this file ahead of the Makefile's own include, so it guards itself.
+ifndef layout_mk_read
+layout_mk_read := 1
+
 # SETTINGS
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/kohala_ob.v
@@ -70,6 +74,21 @@ LAYOUT_MODELS = $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/final/kohala_ob
 $(LAYOUT_DIR)/final/kohala_ob.%.lib: $(call layout_stamp,flow/timing_model.tcl flow/settings.tcl $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb)
 	$(LAYOUT_ENV) MODEL_CORNER=$* $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/model_$*.log flow/timing_model.tcl > /dev/null
 
+# PORT TIMING
+# One session a mode and corner, each with the mode's own constraints, and then one table.
+PORT_TIMING_MODES = func shift
+PORT_TIMING_TABLES = $(foreach mode,$(PORT_TIMING_MODES),$(foreach corner,$(LAYOUT_CORNERS),\
+	$(LAYOUT_DIR)/reports/port_timing_$(mode)_$(corner).tsv))
+
+$(PORT_TIMING_TABLES): $(LAYOUT_DIR)/reports/port_timing_%.tsv: $(call layout_stamp,flow/port_timing.tcl flow/settings.tcl $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb)
+	$(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) PORT_TIMING_MODE=$(firstword $(subst _, ,$*)) \
+	  PORT_TIMING_CORNER=$(lastword $(subst _, ,$*)) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/port_timing_$*.log \
+	  flow/port_timing.tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/logs/port_timing_$*.log; exit 1; }
+
+$(LAYOUT_DIR)/reports/port_timing.txt: $(call layout_stamp,scripts/port_timing.py $(PORT_TIMING_TABLES))
+	$(PYTHON_EXE) scripts/port_timing.py --modes $(PORT_TIMING_MODES) --corners $(LAYOUT_CORNERS) \
+	  --tsv $(LAYOUT_DIR)/reports/port_timing.tsv --out $@ $(PORT_TIMING_TABLES)
+
 # STAGE VIEWS
 # The placed and final stages also write their DEF and netlist.
 $(LAYOUT_DIR)/scan_stitch.def $(LAYOUT_DIR)/scan_stitch.v: $(LAYOUT_DIR)/scan_stitch.odb ;
@@ -103,8 +122,11 @@ layout-pins:
 	$(PYTHON_EXE) scripts/make_pin_list.py --top rtl/kohala_ob.sv -o flow/kohala_ob.pins
 
 # GROUPS
-.PHONY: layout layout-ci layout-models layout-gds layout-check-placed layout-check-final layout-pins
+.PHONY: layout layout-ci layout-models layout-gds layout-port-timing layout-check-placed layout-check-final layout-pins
 layout-ci: $(LAYOUT_DIR)/scan_stitch.odb layout-check-placed
 layout-models: $(LAYOUT_MODELS)
 layout-gds: $(LAYOUT_DIR)/final.gds
-layout: layout-final layout-models layout-gds layout-check-final layout-clock-report-final layout-picture-final
+layout-port-timing: $(LAYOUT_DIR)/reports/port_timing.txt
+layout: layout-final layout-models layout-gds layout-port-timing layout-check-final layout-clock-report-final layout-picture-final
+
+endif
