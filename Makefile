@@ -16,6 +16,7 @@ SIGNOFF_JOBS ?= 4
 
 include $(wildcard tools/*.mk)
 include mk/scan.mk
+include mk/mutants.mk
 
 .DEFAULT_GOAL := ci
 

@@ -38,6 +38,8 @@ module ob_tb_tob_receiver (
   bit          empty_planned = 1'b0;   // the next core reset is followed by the four empty tops
   logic [3:0]  empty_books = '0;
   logic [95:0] last_top [4];
+  logic [95:0] last_data;
+  bit          data_known = 1'b0;    // tob_data must hold until the next record
   logic [3:0]  seen = '0;
   logic [RESET_EDGES-1:0] reset_path = '1;
   bit          reset_seen = 1'b0;
@@ -214,6 +216,17 @@ module ob_tb_tob_receiver (
     end else begin
       quiet++;
     end
+
+    // record held between records
+    // The edges that start and end the first cycle in reset may change tob_data without
+    // tob_valid, so the first two cycles in reset are not compared.
+    if (tob_valid) begin
+      data_known = 1'b1;
+    end else if (data_known && (active || held >= 2) && tob_data !== last_data) begin
+      fail($sformatf("tob_data changed without tob_valid: %s became %s", describe(last_data), describe(tob_data)));
+    end
+    if (!active && held == 1) data_known = 1'b1;
+    last_data = tob_data;
 
     // core reset clears the counter, the sequence and the receiver's debts
     // Records sent before the reset acts still carry the old tops, so the four empty tops are

@@ -1168,6 +1168,10 @@ def core_reset(case):
     case.buy(1, QUANTITY_MAX, 0, MARKET)
     case.update()
     case.core_reset(flags=F_EMPTY_TOPS | F_QUIET_RING)
+
+    # An order offered from the release is taken as ord_ready rises and timed. The reset cleared
+    # the configuration, so it is rejected with code 1.
+    case.buy(1, 5, MID[1], flags=F_LATENCY)
     case.drain()
     case.buy(1, 5, MID[1], instrument=ID_OTHER, flags=F_SETTLE)
     case.drain()

@@ -1,0 +1,72 @@
+# MUTANT RECORD
+# Each patch in tests/cases/mutants is applied to a copy of the RTL. A mutant listed with a run
+# must fail that run in Verilator, built as the sign-off builds the bench, while the unpatched RTL
+# passes it. A mutant listed with a proof is one that no port can show, and the proof must pass
+# on the unpatched RTL. A mutant listed as open only has its patch checked.
+MUTANT_DIR ?= build/mutants
+MUTANT_CASES = tests/cases/mutants
+MUTANT_TIMEOUT ?= 60
+MUTANT_BUILD_JOBS ?= 4
+MUTANT_MODELS = $(sort $(wildcard tb/models/*.sv))
+
+define mutant_bench
+mkdir -p $(1) && \
+$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print("\n".join([sys.argv[1] + f[3:] if f.startswith("rtl/") else f for f in d["files"]] + "$(MUTANT_MODELS)".split() + d["bench"]["files"]))' $(2) > $(1)/sources.f && \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module kohala_ob_tb \
+  --build-jobs $(MUTANT_BUILD_JOBS) --Mdir $(1)/obj -o bench -f $(1)/sources.f > $(1)/build.log 2>&1 && \
+test -x $(1)/obj/bench
+endef
+
+mutant-check:
+	rm -rf $(MUTANT_DIR)
+	test -s $(MUTANT_CASES)/list.txt
+	$(call mutant_bench,$(MUTANT_DIR)/design,rtl) || { tail -20 $(MUTANT_DIR)/design/build.log; exit 1; }
+	@failed=0; \
+	while read -r number kind arguments; do \
+	  folder=$(MUTANT_DIR)/$$number; \
+	  mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	  if ! (cd $$folder && patch -s -p1 < $(CURDIR)/$(MUTANT_CASES)/$$number.patch); then \
+	    echo "ERROR $$number: patch does not apply"; failed=1; continue; fi; \
+	  if diff -rq rtl $$folder/rtl > /dev/null; then echo "ERROR $$number: patch changes nothing"; failed=1; continue; fi; \
+	  case $$kind in \
+	  run) \
+	    if ! ( $(call mutant_bench,$$folder,$$folder/rtl) ); then \
+	      echo "ERROR $$number: bench does not build ($$folder/build.log)"; failed=1; continue; fi; \
+	    timeout $(MUTANT_TIMEOUT) $(MUTANT_DIR)/design/obj/bench $$arguments +period_ns=1.111 > $$folder/design.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$folder/design.log || grep -q '^BENCH FAIL' $$folder/design.log; then \
+	      echo "ERROR $$number: unpatched RTL fails $$arguments (exit $$status, $$folder/design.log)"; failed=1; continue; fi; \
+	    timeout $(MUTANT_TIMEOUT) $$folder/obj/bench $$arguments +period_ns=1.111 > $$folder/mutant.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$folder/mutant.log; then \
+	      echo "caught $$number by $$arguments: $$(grep -m1 '^BENCH FAIL' $$folder/mutant.log)"; \
+	    else \
+	      echo "ERROR $$number: survives $$arguments (exit $$status, $$folder/mutant.log)"; failed=1; fi ;; \
+	  proof) \
+	    if $(MAKE) --no-print-directory proof-$$arguments PROOF_DIR=$$folder/proof > $$folder/proof.log 2>&1; then \
+	      echo "proved $$number: $$(tail -1 $$folder/proof.log)"; \
+	    else echo "ERROR $$number: proof $$arguments fails ($$folder/proof.log)"; failed=1; fi ;; \
+	  open) echo "open $$number: patch applies, no run or proof answers it" ;; \
+	  *) echo "ERROR $$number: unknown kind $$kind"; failed=1 ;; \
+	  esac; \
+	done < $(MUTANT_CASES)/list.txt; \
+	test $$failed -eq 0
+
+# PROOFS
+# The level-insert proof shows by k-induction that an order never inserts a level behind an
+# empty one. The banks return free values, test_mode is 0, and each clock gate is taken as the
+# load enable of the flops behind it.
+PROOF_DIR ?= build/proof
+PROOF_RTL ?= rtl
+
+proof-level-insert:
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)/rtl
+	$(PYTHON) tests/formal/prepare.py --rtl $(PROOF_RTL) --checks tests/formal/level_insert_checks.sv \
+	  --out $(PROOF_DIR)/prepared
+	cp $(PROOF_RTL)/ob_pkg.sv $(PROOF_DIR)/rtl/
+	cp tests/formal/level_insert.sby tests/formal/ob_bank_free.sv tests/formal/ob_clock_gate_open.sv $(PROOF_DIR)/
+	cd $(PROOF_DIR) && timeout 600 sby -f level_insert.sby > sby.log 2>&1; status=$$?; \
+	  grep 'summary' sby.log | tail -3; test $$status -eq 0 && grep -q 'DONE (PASS' sby.log
+
+.PHONY: mutant-check proof-level-insert
