@@ -2,19 +2,24 @@
 # Each patch in tests/cases/mutants is applied to a copy of the RTL. A mutant listed with a run
 # must fail that run in Verilator, built as the sign-off builds the bench, while the unpatched RTL
 # passes it. A mutant listed with a proof is one that no port can show, and the proof must pass
-# on the unpatched RTL. A mutant listed as open only has its patch checked.
+# on the unpatched RTL. A mutant listed as lockstep must match the unpatched RTL at every output
+# in every bench run. A mutant listed as open only has its patch checked.
 MUTANT_DIR ?= build/mutants
 MUTANT_CASES = tests/cases/mutants
 MUTANT_TIMEOUT ?= 60
 MUTANT_BUILD_JOBS ?= 4
 MUTANT_MODELS = $(sort $(wildcard tb/models/*.sv))
 
-define mutant_bench
-mkdir -p $(1) && \
-$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print("\n".join([sys.argv[1] + f[3:] if f.startswith("rtl/") else f for f in d["files"]] + "$(MUTANT_MODELS)".split() + d["bench"]["files"]))' $(2) > $(1)/sources.f && \
+define bench_build
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module kohala_ob_tb \
   --build-jobs $(MUTANT_BUILD_JOBS) --Mdir $(1)/obj -o bench -f $(1)/sources.f > $(1)/build.log 2>&1 && \
 test -x $(1)/obj/bench
+endef
+
+define mutant_bench
+mkdir -p $(1) && \
+$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print("\n".join([sys.argv[1] + f[3:] if f.startswith("rtl/") else f for f in d["files"]] + "$(MUTANT_MODELS)".split() + d["bench"]["files"]))' $(2) > $(1)/sources.f && \
+$(call bench_build,$(1))
 endef
 
 mutant-check:
@@ -46,11 +51,68 @@ mutant-check:
 	    if $(MAKE) --no-print-directory proof-$$arguments PROOF_DIR=$$folder/proof > $$folder/proof.log 2>&1; then \
 	      echo "proved $$number: $$(tail -1 $$folder/proof.log)"; \
 	    else echo "ERROR $$number: proof $$arguments fails ($$folder/proof.log)"; failed=1; fi ;; \
-	  open) echo "open $$number: patch applies, no run or proof answers it" ;; \
+	  lockstep) \
+	    if $(MAKE) --no-print-directory mutant-lockstep MUTANT=$$number LOCKSTEP_DIR=$$folder/lockstep \
+	        < /dev/null > $$folder/lockstep.log 2>&1; then \
+	      grep -m1 '^matched' $$folder/lockstep.log; \
+	    else echo "ERROR $$number: lockstep fails ($$folder/lockstep.log)"; failed=1; fi ;; \
+	  open) echo "open $$number: patch applies, no run, proof or lockstep answers it" ;; \
 	  *) echo "ERROR $$number: unknown kind $$kind"; failed=1 ;; \
 	  esac; \
 	done < $(MUTANT_CASES)/list.txt; \
 	test $$failed -eq 0
+
+# LOCKSTEP
+# The bench instantiates a kohala_ob wrapper that holds the unpatched RTL, with its top renamed,
+# and the patched RTL, with every module and package renamed. The wrapper forwards the unpatched
+# outputs and fails the run at the first output bit that differs at a clk or ring_clk edge.
+# MUTANT picks one patch, otherwise every mutant listed as lockstep is run.
+MUTANT ?=
+LOCKSTEP_DIR ?= $(MUTANT_DIR)/lockstep/$(MUTANT)
+LOCKSTEP_TIMEOUT ?= 120
+
+mutant-lockstep:
+ifeq ($(MUTANT),)
+	test -s $(MUTANT_CASES)/list.txt
+	@numbers=$$(awk '$$2 == "lockstep" { print $$1 }' $(MUTANT_CASES)/list.txt); \
+	test -n "$$numbers" || { echo "ERROR no mutant is listed as lockstep"; exit 1; }; \
+	failed=0; \
+	for number in $$numbers; do \
+	  $(MAKE) --no-print-directory mutant-lockstep MUTANT=$$number || failed=1; \
+	done; \
+	test $$failed -eq 0
+else
+	rm -rf $(LOCKSTEP_DIR)
+	mkdir -p $(LOCKSTEP_DIR)/patched
+	$(PYTHON) tests/lockstep/rename_modules.py rtl $(LOCKSTEP_DIR)/reference reference_ kohala_ob
+
+	cp -r rtl $(LOCKSTEP_DIR)/patched/rtl
+	cd $(LOCKSTEP_DIR)/patched && patch -s -p1 < $(CURDIR)/$(MUTANT_CASES)/$(MUTANT).patch
+	! diff -rq rtl $(LOCKSTEP_DIR)/patched/rtl > /dev/null
+	$(PYTHON) tests/lockstep/rename_modules.py $(LOCKSTEP_DIR)/patched/rtl $(LOCKSTEP_DIR)/mutant mutant_
+
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); rtl = [f[4:] for f in d["files"]]; \
+	  print("\n".join([sys.argv[1] + "/reference/" + f for f in rtl] + [sys.argv[1] + "/mutant/" + f for f in rtl] \
+	    + "$(MUTANT_MODELS) tests/lockstep/kohala_ob_lockstep.sv".split() + d["bench"]["files"]))' \
+	  $(LOCKSTEP_DIR) > $(LOCKSTEP_DIR)/sources.f
+	$(call bench_build,$(LOCKSTEP_DIR)) || { tail -20 $(LOCKSTEP_DIR)/build.log; exit 1; }
+
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(LOCKSTEP_DIR)/runs.txt
+	@runs=0; matched=0; \
+	while read -r arguments; do \
+	  runs=$$((runs + 1)); log=$(LOCKSTEP_DIR)/run$$runs.log; \
+	  timeout $(LOCKSTEP_TIMEOUT) $(LOCKSTEP_DIR)/obj/bench $$arguments +period_ns=1.111 < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log \
+	      && grep -q '^LOCKSTEP compared [1-9]' $$log; then \
+	    matched=$$((matched + 1)); \
+	  else \
+	    echo "ERROR $(MUTANT): $$arguments (exit $$status, $$log) $$(grep -m1 '^BENCH FAIL' $$log)"; fi; \
+	done < $(LOCKSTEP_DIR)/runs.txt; \
+	if [ $$runs -eq 0 ] || [ $$matched -ne $$runs ]; then \
+	  echo "ERROR $(MUTANT): matched in $$matched of $$runs runs"; exit 1; fi; \
+	echo "matched $(MUTANT) in $$runs runs"
+endif
 
 # PROOFS
 # The level-insert proof shows by k-induction that an order never inserts a level behind an
@@ -69,4 +131,4 @@ proof-level-insert:
 	cd $(PROOF_DIR) && timeout 600 sby -f level_insert.sby > sby.log 2>&1; status=$$?; \
 	  grep 'summary' sby.log | tail -3; test $$status -eq 0 && grep -q 'DONE (PASS' sby.log
 
-.PHONY: mutant-check proof-level-insert
+.PHONY: mutant-check mutant-lockstep proof-level-insert
