@@ -218,14 +218,14 @@ module ob_tb_tob_receiver (
     end
 
     // record held between records
-    // The edges that start and end the first cycle in reset may change tob_data without
-    // tob_valid, so the first two cycles in reset are not compared.
-    if (tob_valid) begin
+    // tob_data is unknown until the first record after power-up, and the edges that start and
+    // end the first cycle in reset may change it without tob_valid, so the first two cycles in
+    // reset are not compared.
+    if (tob_valid && reset_seen) begin
       data_known = 1'b1;
     end else if (data_known && (active || held >= 2) && tob_data !== last_data) begin
       fail($sformatf("tob_data changed without tob_valid: %s became %s", describe(last_data), describe(tob_data)));
     end
-    if (!active && held == 1) data_known = 1'b1;
     last_data = tob_data;
 
     // core reset clears the counter, the sequence and the receiver's debts
