@@ -11,37 +11,55 @@ their rules are in Kohala-OB interface.
 Views
 -----
 
-The Makefile builds the views from a clean checkout of the block's
-repository and the installed tools.
+``make handoff`` builds the views from a clean checkout of the block's
+repository and the installed tools into ``build/handoff/``, after the layout
+if that is not built yet. ``RUN=name`` names the run in the manifest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - Routed GDS
-     - The block's layout merged with the kit's standard-cell layouts. The kit
+   * - ``kohala_ob.gds``
+     - The routed layout merged with the kit's standard-cell layouts. The kit
        has no layout for ``fakeram7_128x64``, so its cell holds the LEF
        abstract (outline, pins and labels, with each pin also drawn on its
        metal), and the chip top merges the memory's own layout in its place.
-   * - Netlist
-     - Verilog of the routed block, with the scan chains stitched and the
-       macros as ``fakeram7_128x64`` instances.
-   * - LEF abstract
-     - Outline, pins, routing obstructions on M1 to M7, and the supply pins
-       on M9.
-   * - Liberty timing model
-     - One for the slow corner (SS, 0.63 V, 100 °C) and one for the fast
-       corner (FF, 0.77 V, 0 °C), each written in a session of its own.
-   * - SPEF
-     - Extracted parasitics, one file for each corner.
-   * - SDC
-     - The block's constraints for each mode (``func`` and ``shift``).
-   * - Pin list
-     - ``flow/kohala_ob.pins``, below.
-   * - Memory list
-     - ``build/memories/``, below.
+   * - ``kohala_ob.v``
+     - Verilog of the routed block for timing and simulation, with the scan
+       chains stitched and the macros as ``fakeram7_128x64`` instances. Tap
+       and decap cells are in it, filler cells are not.
+   * - ``kohala_ob.lvs.v``
+     - The same netlist for the chip top's LVS, with every tap and decap cell.
+       The filler cells have no devices and are left out. Its first lines
+       give the cell counts.
+   * - ``kohala_ob.lef``
+     - The abstract: outline, signal pins on M5 and M7, routing obstructions
+       over the whole outline on M1 to M8, and the supply pins on M9, where
+       the block has no other shape.
+   * - ``kohala_ob.slow.lib``, ``kohala_ob.fast.lib``
+     - Liberty timing models at SS (0.63 V, 100 °C) and FF (0.77 V, 0 °C), each
+       written in a session of its own and without the input driver.
+   * - ``kohala_ob.slow.spef``, ``kohala_ob.fast.spef``
+     - Extracted parasitics of each corner.
+   * - ``kohala_ob.func.slow.sdc`` and the three others
+     - Constraints of each mode (``func``, ``shift``) at each corner. Each
+       stands alone and gives the port delays as numbers that include the
+       clock arrival at the block's port registers at its corner.
+   * - ``kohala_ob.pins``
+     - The pin list, below.
+   * - ``memory_list.tsv``
+     - The memory list used, below.
+   * - ``manifest.txt``
+     - Size and SHA-256 of each file, the commit and the run.
+
+Each hand-off SDC, read with the hand-off netlist and SPEF of its corner,
+gives the same worst setup and hold slack as the routed database. Its input
+delays match the database's port paths exactly. Its output delays are plain
+numbers, which carry none of the reconvergence credit that the database gives
+a launching register for the clock path it shares with the reference
+register, so output port slacks read 7 to 23 ps lower, never higher.
 
 Timing of the block's paths through the R stage rests on the macro's
 typical-only view with a 10% derate, and the macro power is an assumed 2 mW
@@ -117,8 +135,8 @@ The report receiver may hold ``rpt_ready`` low for any time. The block then
 stops taking orders, and the back-pressure reaches the gateway at
 ``ord_ready``.
 
-Port budgets
-------------
+Port timing
+-----------
 
 The chip top may use the outside share of each port budget in Kohala-OB
 specification, section Margins: 445 ps for the orders, 500 ps for the reports
@@ -128,6 +146,102 @@ block's port registers, not from its clock pin. The block assumes that each
 input is driven by a ``BUFx2_ASAP7_75t_R`` and that each output sees 10 fF.
 The minimum delays are 0, so the block meets hold even for an outside path of
 zero delay.
+
+The Liberty models give the same port timing from the clock pin. The table
+lists, for each interface, the worst input setup and hold and the latest and
+earliest clock-to-output of the models, in ps from the rising edge at the
+block's clock pin, with 10 fF on each output and no input driver. The models
+come from run r09 and were timed in a scratch top with the block's own
+5% derate applied to the model. Scan is in ``func`` here, and chains 0 to 14
+are on ``clk``, chain 15 on ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Interface
+     - Input setup, SS / FF
+     - Input hold, SS / FF
+     - Clock to output, latest, SS / FF
+     - Clock to output, earliest, SS / FF
+   * - Orders
+     - 84.6 / 21.5
+     - 180.3 / 126.6
+     - 683.7 / 390.3
+     - 430.1 / 239.6
+   * - Reports
+     - 260.3 / 134.3
+     - 159.2 / 117.3
+     - 666.7 / 364.9
+     - 373.4 / 211.9
+   * - Book updates
+     - 90.5 / 23.7
+     - 151.4 / 119.2
+     - 584.0 / 345.4
+     - 348.4 / 201.2
+   * - Ring
+     - 797.9 / 391.8
+     - 94.5 / 67.8
+     - 485.8 / 252.3
+     - 406.3 / 220.1
+   * - Scan, chains 0 to 14
+     - 13.5 / -12.7
+     - 183.9 / 123.8
+     - 626.4 / 358.9
+     - 415.7 / 236.4
+   * - Scan, chain 15
+     - -8.4 / -7.5
+     - 96.8 / 74.5
+     - 516.1 / 265.5
+     - 433.2 / 229.8
+
+The models' setup and hold arcs already hold the 5% derate, but their
+clock-to-output arcs do not. The chip top must therefore derate the block's
+cell as it derates its own cells (``set_timing_derate -early 0.95 -late
+1.05``), or clock-to-output reads about 5% early at the late end and 5% late
+at the early end, which is optimistic for both setup and hold. With that
+derate the models' clock-to-output agrees with the block's own extracted
+timing within 0.4 ps. The inputs have no driver in the models, so the chip
+top's own drivers count in full. A negative setup figure is no fault: the
+capturing register's clock arrives later than the data can reach it from the
+pin.
+
+Clock insertion
+---------------
+
+The block's clock trees start at its ``clk`` and ``ring_clk`` pins. The mean
+arrival at the 598 port registers on ``clk`` is 273.7 ps at SS and 167.4 ps
+at FF (run r09), and the arrivals at those registers lie within about
+21 ps of that mean. The models carry the insertion delay as their clock-tree
+arcs (``max_clock_tree_path`` and ``min_clock_tree_path``). The chip top
+balances its ``clk`` tree so that the gateway's registers see the clock at the
+same time as the block's port registers, which means that the block's clock
+pin is reached earlier than the gateway's registers by the insertion delay. A
+tree builder that reads the Liberty clock-tree arcs takes them as the pin's
+insertion delay; otherwise the chip top sets it on the pin by hand. The ring
+is timed to 8 ns of its 20 ns period, so ``ring_clk`` needs no balance with
+the ring host.
+
+Supply
+------
+
+The block's supply pins are its M9 straps, 1.6 um wide and 138.3 um long
+(y from 2.151 to 140.409 um), north to south across the whole block. VDD has
+20 straps, at x = 6.16 um and then every 10.8 um, and VSS has 21, at x = 3.36
+um and then every 10.8 um. The block's mesh is on M8 and M9, so the chip top
+has no M8 over the block and joins the pins on M9: its own M9 straps run on
+the same tracks across the block, or its bump connections land on them. The
+block's static drop (below) assumes a source every 10.8 um along each strap.
+
+Placement around the block
+--------------------------
+
+The block's signal pins are 0.24 um deep on M5 and M7 at its north and south
+edges, and its own rows end 2.16 um inside its outline. The chip top keeps its
+standard cells at least 2.16 um from the block on every side, so that its
+routing reaches each pin on its own layer from outside the outline, and it
+routes nothing over the block on M1 to M8. The gateway's buses enter the north
+edge straight, in the pin order.
 
 IR drop
 -------
@@ -149,3 +263,14 @@ The block has 16 scan chains. Chain *i* runs from ``scan_in[i]`` to
 polarity, because the ASAP7 scan flop has an inverted output only. The macros
 are not on the chains. ``test_mode`` opens all clock gates in the block and
 must be 0 in functional operation, as must ``scan_en``.
+
+Open items
+----------
+
+The block is not signed off. The sign-off command passes every check but one
+rule of its DRC deck, M4.S.2 (minimum M4 spacing), whose markers all lie
+inside the ``fakeram7_128x64`` abstract, in the 24 nm gaps that the macro's
+own LEF draws between its M4 supply bars and its signal pins. We take that as
+a fault of the command or of the macro's abstract, not of the block, and list
+it as open. The chip top will meet the same markers at each of its 768 macros
+unless the macro's layout replaces its abstract before DRC.
