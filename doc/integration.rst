@@ -29,7 +29,7 @@ if that is not built yet. ``RUN=name`` names the run in the manifest.
    * - ``kohala_ob.v``
      - Verilog of the routed block for timing and simulation, with the scan
        chains stitched and the macros as ``fakeram7_128x64`` instances. Tap
-       and decap cells are in it, filler cells are not.
+       cells are in it, decap and filler cells are not.
    * - ``kohala_ob.lvs.v``
      - The same netlist for the chip top's LVS, with every tap and decap cell.
        The filler cells have no devices and are left out. Its first lines
@@ -42,7 +42,8 @@ if that is not built yet. ``RUN=name`` names the run in the manifest.
      - Liberty timing models at SS (0.63 V, 100 °C) and FF (0.77 V, 0 °C), each
        written in a session of its own and without the input driver.
    * - ``kohala_ob.slow.spef``, ``kohala_ob.fast.spef``
-     - Extracted parasitics of each corner.
+     - Extracted parasitics of each corner. The kit has one set of
+       extraction rules, so the two files are equal.
    * - ``kohala_ob.func.slow.sdc`` and the three others
      - Constraints of each mode (``func``, ``shift``) at each corner. Each
        stands alone and gives the port delays as numbers that include the
@@ -151,7 +152,7 @@ The Liberty models give the same port timing from the clock pin. The table
 lists, for each interface, the worst input setup and hold and the latest and
 earliest clock-to-output of the models, in ps from the rising edge at the
 block's clock pin, with 10 fF on each output and no input driver. The models
-come from run r09 and were timed in a scratch top with the block's own
+come from run r10 and were timed in a scratch top with the block's own
 5% derate applied to the model. Scan is in ``func`` here, and chains 0 to 14
 are on ``clk``, chain 15 on ``ring_clk``.
 
@@ -211,7 +212,7 @@ Clock insertion
 
 The block's clock trees start at its ``clk`` and ``ring_clk`` pins. The mean
 arrival at the 598 port registers on ``clk`` is 273.7 ps at SS and 167.4 ps
-at FF (run r09), and the arrivals at those registers lie within about
+at FF (run r10), and the arrivals at those registers lie within about
 21 ps of that mean. The models carry the insertion delay as their clock-tree
 arcs (``max_clock_tree_path`` and ``min_clock_tree_path``). The chip top
 balances its ``clk`` tree so that the gateway's registers see the clock at the

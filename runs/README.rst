@@ -4,7 +4,7 @@ Runs
 Each row is one synthesis, layout or sign-off run that decided something. Slack is in
 picoseconds at the slow corner (setup) and the fast corner (hold); the layout rows give
 the flow's own figures and the sign-off rows the sign-off command's, in the ``func``
-mode. ``runs/signoff.csv`` holds the figures that r09 recorded, equal to r07's. Overflow counts global-route edges over the reduced capacity that have no free
+mode. ``runs/signoff.csv`` holds the figures that r09 and r10 recorded, equal to r07's. Overflow counts global-route edges over the reduced capacity that have no free
 track. A record of each run follows the table.
 
 .. list-table::
@@ -95,6 +95,15 @@ track. A record of each run follows the table.
    * - r09
      - 387c1cd
      - full sign-off, clean checkout; gatesim failed on a testbench check
+     - +52.5
+     - 0
+     - +9.3
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um, 52,848 cells
+   * - r10
+     - 0117c7e
+     - release 1.0: full sign-off, clean checkout, hand-off views and read-back
      - +52.5
      - 0
      - +9.3
