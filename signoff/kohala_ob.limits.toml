@@ -85,3 +85,13 @@ min = 0.5
 [[goal]]
 figure = "die_area_um2"
 max = 31902
+
+[[goal]]
+figure = "die_width_um"
+min = 223.77
+max = 223.78
+
+[[goal]]
+figure = "die_height_um"
+min = 142.55
+max = 142.57
