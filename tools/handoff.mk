@@ -47,14 +47,14 @@ $(HANDOFF_DIR)/kohala_ob.%.spef: $(LAYOUT_DIR)/final.odb scripts/handoff_spef.py
 
 # CONSTRAINTS
 # One session a mode and corner, since the port delays carry that corner's clock arrival.
-$(HANDOFF_SDCS): $(HANDOFF_DIR)/kohala_ob.%.sdc: $(call layout_stamp,flow/handoff_sdc.tcl flow/settings.tcl $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb)
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/kohala_ob.%.sdc: $(call layout_stamp,flow/handoff_sdc.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb)
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) HANDOFF_MODE=$(basename $*) HANDOFF_CORNER=$(subst .,,$(suffix $*)) \
 	  HANDOFF_SDC=$(abspath $@) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/handoff_sdc_$*.log flow/handoff_sdc.tcl > /dev/null || \
 	  { tail -20 $(LAYOUT_DIR)/logs/handoff_sdc_$*.log; exit 1; }
 
 # LVS NETLIST
-$(HANDOFF_NETLIST): $(call layout_stamp,scripts/handoff_netlist.tcl flow/settings.tcl $(LAYOUT_DIR)/final.odb)
+$(HANDOFF_NETLIST): $(call layout_stamp,scripts/handoff_netlist.tcl $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/final.odb)
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) HANDOFF_NETLIST=$(abspath $@) \
 	  $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/handoff_netlist.log scripts/handoff_netlist.tcl > /dev/null || \

@@ -5,6 +5,7 @@ layout_mk_read := 1
 # SETTINGS
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/kohala_ob.v
+LAYOUT_GRADE ?= 900m
 LAYOUT_SDC ?= constraints/flow.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_CORNERS ?= slow fast
@@ -17,7 +18,7 @@ LAYOUT_CTS_ARGS ?= -max_skew 30
 
 LAYOUT_PNR = laypnr -no_splash -threads $(LAYOUT_THREADS) -exit
 LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LAYOUT_DIR))/runtime openroad -no_splash -exit
-LAYOUT_ENV = RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
+LAYOUT_ENV = LAYOUT_GRADE=$(LAYOUT_GRADE) RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
 	REPORTS_DIR=$(abspath $(LAYOUT_DIR))/reports \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
@@ -43,10 +44,11 @@ FORCE:
 # Each stage reads the checkpoint of the one before it and writes its own. The arguments
 # are the stage, its script and its inputs besides the script, the settings and the
 # constraints, which every stage reads.
-LAYOUT_CONSTRAINTS = $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc))
+LAYOUT_CONSTRAINTS ?= $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc))
+LAYOUT_SETTINGS = flow/settings.tcl $(wildcard flow/grade_$(LAYOUT_GRADE).tcl)
 
 define layout_stage
-$(LAYOUT_DIR)/$(1).odb: $(call layout_stamp,flow/$(2).tcl flow/settings.tcl $(LAYOUT_CONSTRAINTS) $(3))
+$(LAYOUT_DIR)/$(1).odb: $(call layout_stamp,flow/$(2).tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS) $(3))
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@start=$$$$(date +%s); \
 	$(LAYOUT_ENV) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/$(1).log flow/$(2).tcl > /dev/null || \
@@ -71,7 +73,7 @@ $(eval $(call layout_stage,final,finish,$(LAYOUT_DIR)/eco.odb))
 # TIMING MODELS
 # One session a corner.
 LAYOUT_MODELS = $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/final/kohala_ob.$(corner).lib)
-$(LAYOUT_DIR)/final/kohala_ob.%.lib: $(call layout_stamp,flow/timing_model.tcl flow/settings.tcl $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb)
+$(LAYOUT_DIR)/final/kohala_ob.%.lib: $(call layout_stamp,flow/timing_model.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb)
 	$(LAYOUT_ENV) MODEL_CORNER=$* $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/model_$*.log flow/timing_model.tcl > /dev/null
 
 # PORT TIMING
@@ -80,7 +82,7 @@ PORT_TIMING_MODES = func shift
 PORT_TIMING_TABLES = $(foreach mode,$(PORT_TIMING_MODES),$(foreach corner,$(LAYOUT_CORNERS),\
 	$(LAYOUT_DIR)/reports/port_timing_$(mode)_$(corner).tsv))
 
-$(PORT_TIMING_TABLES): $(LAYOUT_DIR)/reports/port_timing_%.tsv: $(call layout_stamp,flow/port_timing.tcl flow/settings.tcl $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb)
+$(PORT_TIMING_TABLES): $(LAYOUT_DIR)/reports/port_timing_%.tsv: $(call layout_stamp,flow/port_timing.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb)
 	$(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) PORT_TIMING_MODE=$(firstword $(subst _, ,$*)) \
 	  PORT_TIMING_CORNER=$(lastword $(subst _, ,$*)) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/port_timing_$*.log \
 	  flow/port_timing.tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/logs/port_timing_$*.log; exit 1; }

@@ -3,7 +3,9 @@ SYNTH_NETLIST = $(SYNTH_DIR)/kohala_ob.v
 SYNTH_SOURCES = $(SYNTH_DIR)/sources.f
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_LIBS = $(foreach flavour,RVT LVT,\
+SYNTH_VT ?= RVT LVT
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_LIBS = $(foreach flavour,$(SYNTH_VT),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
@@ -19,7 +21,7 @@ $(SYNTH_SOURCES): design.json $(RTL_FILES) scripts/design_files.py
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SOURCES) $(MEMORY_LIST) $(SDC_FILES)
 	rm -rf $@ $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SOURCES=$(SYNTH_SOURCES) MEMORY_LIST=$(MEMORY_LIST) LEVELS=$(LEVELS) \
-	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/kohala_ob.log 2>&1 || { tail -40 $(SYNTH_DIR)/kohala_ob.log; exit 1; }
+	  SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=$(SYNTH_SDC) gatesyn tools/synth.tcl > $(SYNTH_DIR)/kohala_ob.log 2>&1 || { tail -40 $(SYNTH_DIR)/kohala_ob.log; exit 1; }
 	grep -E '^Note: \[FLOW-04[0-2]\]|^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/kohala_ob.log
 
 $(SYNTH_DIR)/levels/%/kohala_ob.v: tools/synth.tcl $(SYNTH_SOURCES) $(MEMORY_LIST) $(SDC_FILES)
@@ -39,7 +41,7 @@ synth-levels:
 # (EQ_NETLIST) against the synthesized one register by register, so the two proofs chain to the RTL.
 # The checker refuses paths through the build link and inputs beside its job, so each job runs in the real
 # folder with its inputs one level down. Scan outputs come off both sides, and scan_en is held at 0.
-EQ_ROOT = $(realpath build)/eqcheck
+EQ_ROOT ?= $(realpath build)/eqcheck
 EQ_LIBS = [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(MACRO_LIB),'$(lib)'))]
 EQ_REF_OPTIONS = $(if $(LEVELS),-G LEVELS=$(LEVELS))
 EQ_NETLIST ?=

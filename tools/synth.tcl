@@ -4,9 +4,14 @@ file mkdir $out
 set_thread_count 8
 
 # CELL LIBRARIES
-# Slow corner, RVT ahead of LVT. SLVT is kept out to stay well under its cap of 32%.
+# Slow corner, RVT ahead of LVT. SLVT is kept out to stay well under its cap of 32%, unless
+# the grade names it in SYNTH_VT.
 set lib_dir $platform/lib/NLDM
-foreach flavour {RVT LVT} {
+set flavours {RVT LVT}
+if {[info exists env(SYNTH_VT)] && $env(SYNTH_VT) ne ""} {
+    set flavours $env(SYNTH_VT)
+}
+foreach flavour $flavours {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
@@ -37,8 +42,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
 # WIRES
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
-read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef -library $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach flavour $flavours {
+    read_lef -library $platform/lef/asap7sc7p5t_28_[string map {VT ""} $flavour]_1x_220121a.lef
+}
 read_lef -library $macro_lef
 flow_source $platform/setRC.tcl
 
@@ -64,7 +70,11 @@ if {[info exists env(LEVELS)] && $env(LEVELS) ne ""} {
     set parameters [list -parameter LEVELS=$env(LEVELS)]
 }
 read_rtl -top kohala_ob {*}$include {*}$parameters {*}$files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set sdc constraints/func.sdc
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+    set sdc $env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
 synthesize -stages $out/stages
