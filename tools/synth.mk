@@ -41,7 +41,7 @@ synth-levels:
 # (EQ_NETLIST) against the synthesized one register by register, so the two proofs chain to the RTL.
 # The checker refuses paths through the build link and inputs beside its job, so each job runs in the real
 # folder with its inputs one level down. Scan outputs come off both sides, and scan_en is held at 0.
-EQ_ROOT ?= $(realpath build)/eqcheck
+EQ_ROOT ?= $(realpath build)/eqcheck$(GRADE_SUFFIX)
 EQ_LIBS = [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(MACRO_LIB),'$(lib)'))]
 EQ_REF_OPTIONS = $(if $(LEVELS),-G LEVELS=$(LEVELS))
 EQ_NETLIST ?=
