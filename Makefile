@@ -10,9 +10,37 @@ comma := ,
 $(shell mkdir -p build)
 
 MEMORY_LIST = build/memories/memory_list.tsv
-SDC_FILES = $(wildcard constraints/*.sdc)
-SIGNOFF_CONFIG = signoff/kohala_ob.toml
 SIGNOFF_JOBS ?= 4
+
+# SPEED GRADE
+# One RTL, two grades: GRADE=900m (the default) and GRADE=1g, the 1.0 GHz grade in the same
+# outline. Each has its own constraints, build folder and sign-off configuration.
+GRADE ?= 900m
+ifeq ($(GRADE),900m)
+GRADE_BUILD = build
+GRADE_SUFFIX =
+SYNTH_VT = RVT LVT
+else ifeq ($(GRADE),1g)
+GRADE_BUILD = build/1g
+GRADE_SUFFIX = _1g
+SYNTH_VT = RVT LVT SLVT
+else
+$(error GRADE is 900m or 1g, not $(GRADE))
+endif
+$(shell mkdir -p $(GRADE_BUILD))
+SIGNOFF_NAME = kohala_ob$(GRADE_SUFFIX)
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT = build/signoff
+SYNTH_DIR = $(GRADE_BUILD)/synth
+SYNTH_SDC = constraints/func$(GRADE_SUFFIX).sdc
+SDC_FILES = constraints/common.sdc constraints/ports.sdc $(SYNTH_SDC)
+LAYOUT_GRADE = $(GRADE)
+LAYOUT_DIR = $(GRADE_BUILD)/layout
+LAYOUT_NETLIST = $(SYNTH_DIR)/kohala_ob.v
+LAYOUT_SDC = constraints/flow$(GRADE_SUFFIX).sdc
+LAYOUT_CONSTRAINTS = $(sort $(LAYOUT_SDC) $(SDC_FILES) constraints/shift.sdc)
+HANDOFF_DIR = $(GRADE_BUILD)/handoff
+SCAN_CHECK_DIR = $(GRADE_BUILD)/scan_check
 
 include $(wildcard tools/*.mk)
 include mk/scan.mk
@@ -42,7 +70,7 @@ check-shapes:
 
 # The sign-off DRC's M4 spacing markers must all lie in gaps that the macro's own LEF draws.
 MACRO_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
-DRC_MARKERS = build/signoff/kohala_ob/drc/violations.txt
+DRC_MARKERS = $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/drc/violations.txt
 
 check-macro-spacing:
 	$(PYTHON) scripts/check_macro_spacing.py --lef $(MACRO_LEF) --def $(FINAL_DEF) --violations $(DRC_MARKERS)

@@ -19,7 +19,7 @@ if {![info exists ::sdc_no_driving_cell] || !$::sdc_no_driving_cell} {
 set_load 10 [all_outputs]
 
 # RESETS
-set async_bound 1111
+# async_bound, one core period of the grade, comes from the mode's file
 # rst_n and ring_rst_n are asynchronous at the pins and go only to their two-flop synchronizers, so the wire gets a bound in place of an input delay
 set_max_delay $async_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # No hold check, because the synchronizer takes the reset at any edge

@@ -1,5 +1,6 @@
 set clk_period 1111
 set ring_period 20000
+set async_bound 1111
 source [file join [file dirname [info script]] common.sdc]
 
 # MODE

@@ -1,5 +1,6 @@
 set clk_period 10000
 set ring_period 10000
+set async_bound 1111                ;# both grades
 source [file join [file dirname [info script]] common.sdc]
 
 # MODE

@@ -7,7 +7,7 @@ set_thread_count [setting_from_env LAYOUT_THREADS 4]
 set mode [setting_from_env HANDOFF_MODE func]
 set corner [setting_from_env HANDOFF_CORNER slow]
 set output [setting_from_env HANDOFF_SDC $results_dir/handoff/$design_name.$mode.$corner.sdc]
-set sdc_file [setting_from_env HANDOFF_SOURCE_SDC $project_dir/constraints/$mode.sdc]
+set sdc_file [setting_from_env HANDOFF_SOURCE_SDC [mode_sdc $mode]]
 set clock_tree_built 1
 read_libraries $corner
 read_db $results_dir/final.odb

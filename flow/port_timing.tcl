@@ -5,7 +5,7 @@ set_thread_count [setting_from_env LAYOUT_THREADS 4]
 # One corner a session, as for the timing models, and the mode's own constraints.
 set corner [setting_from_env PORT_TIMING_CORNER slow]
 set mode [setting_from_env PORT_TIMING_MODE func]
-set sdc_file $project_dir/constraints/$mode.sdc
+set sdc_file [mode_sdc $mode]
 set final_dir $results_dir/final
 set clock_tree_built 1
 read_libraries $corner

@@ -12,7 +12,18 @@ proc setting_from_env {name default} {
 set results_dir [setting_from_env RESULTS_DIR $project_dir/build/layout]
 set reports_dir [setting_from_env REPORTS_DIR $results_dir/reports]
 set netlist_file [setting_from_env SYNTH_NETLIST_FILES $project_dir/build/synth/$design_name.v]
-set sdc_file [setting_from_env SDC_FILE $project_dir/constraints/flow.sdc]
+# The speed grade: 900m, or 1g for the 1.0 GHz grade, whose settings come last
+set grade [setting_from_env LAYOUT_GRADE 900m]
+set grade_suffix [expr {$grade eq "900m" ? "" : "_$grade"}]
+set sdc_file [setting_from_env SDC_FILE $project_dir/constraints/flow$grade_suffix.sdc]
+# The sign-off constraints of a mode: the grade's own file where it has one
+proc mode_sdc {mode} {
+  set own $::project_dir/constraints/$mode$::grade_suffix.sdc
+  if {[file exists $own]} {
+    return $own
+  }
+  return $::project_dir/constraints/$mode.sdc
+}
 set pin_file $project_dir/flow/$design_name.pins
 file mkdir $results_dir $reports_dir
 
@@ -115,6 +126,16 @@ foreach flavour {R L} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
+}
+
+# GRADE
+# The 1.0 GHz grade keeps the outline, pins, memories and grid, and changes the few settings in its own file.
+if {$grade ne "900m"} {
+  set grade_settings $project_dir/flow/grade_$grade.tcl
+  if {![file exists $grade_settings]} {
+    error "no settings for the grade $grade"
+  }
+  source $grade_settings
 }
 
 # STAGE PROCEDURES
