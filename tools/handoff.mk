@@ -84,7 +84,11 @@ handoff-readback: handoff
 	  $(READBACK_ENV) READBACK_VIEW=$$view READBACK_CORNER=$$corner $(LAYOUT_PNR) \
 	    -log $(READBACK_DIR)/model_$${view}_$$corner.log flow/readback_model.tcl > /dev/null || \
 	    { tail -20 $(READBACK_DIR)/model_$${view}_$$corner.log; exit 1; }; \
-	done; done
+	done; \
+	$(PYTHON_EXE) scripts/handoff_model_compare.py $(READBACK_DIR)/model_block_$$corner.tsv \
+	  $(READBACK_DIR)/model_model_$$corner.tsv > $(READBACK_DIR)/model_compare_$$corner.txt || \
+	  { cat $(READBACK_DIR)/model_compare_$$corner.txt; exit 1; }; \
+	done
 	for mode in $(HANDOFF_MODES); do for corner in $(LAYOUT_CORNERS); do \
 	  $(READBACK_ENV) RESULTS_DIR=$(abspath $(READBACK_DIR))/empty MEMORY_LIST=$(abspath $(HANDOFF_DIR))/memory_list.tsv \
 	    READBACK_MODE=$$mode READBACK_CORNER=$$corner $(LAYOUT_PNR) \
@@ -94,5 +98,6 @@ handoff-readback: handoff
 	    $(READBACK_DIR)/handoff_timing_$${mode}_$$corner.tsv > $(READBACK_DIR)/compare_$${mode}_$$corner.txt || exit 1; \
 	done; done
 	head -n 3 $(READBACK_DIR)/compare_*.txt
+	cat $(READBACK_DIR)/model_compare_*.txt
 
 .PHONY: handoff-readback
