@@ -79,7 +79,18 @@ check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_slvt.py $(PLACED_DEF)
 
-# Every project check must refuse its bad case.
+# The hand-off abstract of either grade must keep release 1.0's outline, signal pins and supply
+# pins, because the chip top places both grades in the same slot.
+RELEASE_LEF = handoff/release-1.0/kohala_ob.lef
+
+lef-compare:
+	$(PYTHON) scripts/compare_lef.py $(RELEASE_LEF) $(HANDOFF_DIR)/kohala_ob.lef
+
+# Every project check must refuse its bad case. The model read-back's tables were copied from
+# make handoff-readback on the 900 MHz grade's layout of run r10, and its bad case moves one
+# hold figure by 3 ps.
+MODEL_COMPARE_CASE = tests/cases/model_compare
+
 check-cases: reset-check-fault bench-fault
 	$(MAKE) equivalence-fault EQ_NETLIST=$(PLACED_NETLIST)
 	! $(PYTHON) scripts/check_withdrawn_shape.py tests/cases/withdrawn_shape.v
@@ -87,18 +98,63 @@ check-cases: reset-check-fault bench-fault
 	$(MAKE) scan-check-case SCAN_NETLISTS=$(PLACED_NETLIST)
 	! $(PYTHON) scripts/check_macro_spacing.py --lef $(MACRO_LEF) --def $(PLACED_DEF) --violations tests/cases/macro_spacing_stray.txt
 	! $(PYTHON) scripts/port_timing.py --modes func --corners slow --tsv /dev/null --out /dev/null tests/cases/port_timing_no_ring.tsv
+	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_FIXTURE) > /dev/null
+	rm -rf $(WORST_PATHS_CASE) && cp -r $(WORST_PATHS_FIXTURE) $(WORST_PATHS_CASE)
+	sed -i '/ slack (/d' $(WORST_PATHS_CASE)/timing/func/SS/setup.rpt
+	! cmp -s $(WORST_PATHS_FIXTURE)/timing/func/SS/setup.rpt $(WORST_PATHS_CASE)/timing/func/SS/setup.rpt
+	! $(PYTHON) scripts/worst_paths.py $(WORST_PATHS_CASE) 2> $(WORST_PATHS_CASE)/error.txt
+	grep 'has no slack line' $(WORST_PATHS_CASE)/error.txt
+	$(PYTHON) scripts/compare_lef.py $(RELEASE_LEF) $(RELEASE_LEF)
+	awk '$$1 == "PIN" { pin = $$2 } pin == "ord_data[0]" && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.144); $$4 = sprintf("%.3f", $$4 + 0.144) } 1' \
+	  $(RELEASE_LEF) > build/lef_moved_pin.lef
+	! $(PYTHON) scripts/compare_lef.py $(RELEASE_LEF) build/lef_moved_pin.lef
+	$(PYTHON) scripts/handoff_model_compare.py $(MODEL_COMPARE_CASE)/block_slow.tsv $(MODEL_COMPARE_CASE)/model_slow.tsv > /dev/null
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$3 == "orders" && $$4 == "hold" { $$5 = sprintf("%.2f", $$5 + 3) } 1' \
+	  $(MODEL_COMPARE_CASE)/model_slow.tsv > build/model_shifted_slow.tsv
+	! $(PYTHON) scripts/handoff_model_compare.py $(MODEL_COMPARE_CASE)/block_slow.tsv build/model_shifted_slow.tsv
 
 # SIGN-OFF
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function$(GRADE_SUFFIX)
+
+signoff-lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock --out $(SIGNOFF_OUT)/lock$(GRADE_SUFFIX)
 
 signoff-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early$(GRADE_SUFFIX)
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; \
 	  $(MAKE) check-shapes reset-check scan-check check-macro-spacing && \
 	  $(MAKE) check-slvt PLACED_DEF=$(FINAL_DEF) && exit $$status
+
+# RUN RECORD
+# The worst paths come from the last full sign-off of the grade. The fixture is cut from a sign-off
+# folder by worst-paths-fixture (run r10's in the committed copy), and its bad case in check-cases
+# is the fixture without the slack lines of its setup report.
+WORST_PATHS_RUN = $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+WORST_PATHS_FIXTURE = tests/cases/worst_paths
+WORST_PATHS_CASE = $(GRADE_BUILD)/worst_paths_case
+
+worst-paths-fixture:
+	rm -rf $(WORST_PATHS_FIXTURE)/timing
+	for corner in SS FF; do \
+	  side=$$(test $$corner = SS && echo max || echo min); \
+	  mkdir -p $(WORST_PATHS_FIXTURE)/timing/func/$$corner; \
+	  { awk -F'\t' -v side=$$side '$$1 == "slack" && $$2 == side' $(WORST_PATHS_RUN)/timing/func/$$corner/sta.tsv | sort -t$$'\t' -k5,5g | head -8; \
+	    awk -F'\t' '$$1 == "worst" || $$1 == "end"' $(WORST_PATHS_RUN)/timing/func/$$corner/sta.tsv; } \
+	    > $(WORST_PATHS_FIXTURE)/timing/func/$$corner/sta.tsv; \
+	done
+	start=$$(awk -F'\t' '$$1 == "slack" && $$2 == "max"' $(WORST_PATHS_FIXTURE)/timing/func/SS/sta.tsv | head -1 | cut -f7 | sed 's#/[A-Z]*$$##'); \
+	  awk -v start="Startpoint: $$start" 'index($$0, start) == 1 { keep = 1 } keep { print } keep && / slack \(/ { exit }' \
+	  $(WORST_PATHS_RUN)/timing/func/SS/setup.rpt > $(WORST_PATHS_FIXTURE)/timing/func/SS/setup.rpt
+	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_FIXTURE) > /dev/null
+
+worst-paths:
+	rm -f $(GRADE_BUILD)/worst_paths.txt
+	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_RUN) > $(GRADE_BUILD)/worst_paths.tmp
+	mv $(GRADE_BUILD)/worst_paths.tmp $(GRADE_BUILD)/worst_paths.txt
+	cat $(GRADE_BUILD)/worst_paths.txt
 
 # README PICTURE
 # The committed picture is the routed layout's signal view, scaled down.
@@ -106,9 +162,11 @@ doc-picture: $(LAYOUT_DIR)/pictures/final.png
 	convert $< -resize 640x -colors 64 PNG8:doc/layout.png
 
 # CONTINUOUS INTEGRATION
+# The 1.0 GHz grade's lock is checked too. Its early sign-off takes nine minutes more and is left out.
 ci: memories bench signoff-function layout-ci signoff-early
+	$(MAKE) signoff-lock GRADE=1g
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 	$(MAKE) check-shapes check-slvt reset-check check-cases
 	$(MAKE) scan-check SCAN_NETLISTS=$(PLACED_NETLIST)
 
-.PHONY: doc-picture memories synth check-shapes check-macro-spacing check-slvt check-cases signoff-function signoff-early signoff ci
+.PHONY: doc-picture memories synth check-shapes check-macro-spacing check-slvt lef-compare check-cases signoff-function signoff-lock signoff-early signoff worst-paths worst-paths-fixture ci

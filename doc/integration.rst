@@ -152,9 +152,9 @@ The Liberty models give the same port timing from the clock pin. The table
 lists, for each interface, the worst input setup and hold and the latest and
 earliest clock-to-output of the models, in ps from the rising edge at the
 block's clock pin, with 10 fF on each output and no input driver. The models
-come from run r10 and were timed in a scratch top with the block's own
-5% derate applied to the model. Scan is in ``func`` here, and chains 0 to 14
-are on ``clk``, chain 15 on ``ring_clk``.
+come from run r10 and were timed in a scratch top, and the figures hold the
+block's 5% on-chip derate. Scan is in ``func`` here, and chains 0 to 14 are on
+``clk``, chain 15 on ``ring_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -196,16 +196,79 @@ are on ``clk``, chain 15 on ``ring_clk``.
      - 516.1 / 265.5
      - 433.2 / 229.8
 
-The models' setup and hold arcs already hold the 5% derate, but their
-clock-to-output arcs do not. The chip top must therefore derate the block's
-cell as it derates its own cells (``set_timing_derate -early 0.95 -late
-1.05``), or clock-to-output reads about 5% early at the late end and 5% late
-at the early end, which is optimistic for both setup and hold. With that
-derate the models' clock-to-output agrees with the block's own extracted
-timing within 0.4 ps. The inputs have no driver in the models, so the chip
-top's own drivers count in full. A negative setup figure is no fault: the
-capturing register's clock arrives later than the data can reach it from the
-pin.
+Every arc of the models holds the block's on-chip derate, as the block's own
+timing does. A setup check holds the late data path against the early clock
+path, and a hold check the reverse. The latest clock-to-output and the
+``max_clock_tree_path`` arcs are at 1.05 times the nominal delay, and the
+earliest clock-to-output (the timing groups with an ``sdf_cond``) and the
+``min_clock_tree_path`` arcs at 0.95. The chip top must therefore not derate
+the block's cell again. It derates its own cells and wires as usual and sets
+the block's cell to 1.0::
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */kohala_ob]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */kohala_ob]
+
+A derate of timing checks at the top (``-cell_check``) must leave the block's
+cell out as well. We chose derated models over nominal ones because each check
+combines late and early paths of the block, which no single factor at the top
+can restore. In the development build of the 900 MHz grade, nominal models
+read with the top's 5% derate on the block's cell asked for up to 50 ps less
+setup and 19 ps less hold than the block's own timing at SS.
+
+``make handoff-readback`` times each model in a scratch top in this way and
+compares it with the block's own extracted timing: the worst input setup and
+hold and the latest and earliest clock-to-output of each interface, and the
+earliest and latest clock insertion of each clock. It fails on any difference
+over 2 ps. The largest differences, in ps, were these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 8 14 14 14 14
+
+   * - Development build
+     - Corner
+     - Setup
+     - Hold
+     - Clock to output, latest
+     - Clock to output, earliest
+     - Insertion, latest
+     - Insertion, earliest
+   * - 900 MHz grade
+     - SS
+     - 0.00
+     - 0.00
+     - +0.38
+     - -0.28
+     - 0.00
+     - 0.00
+   * - 900 MHz grade
+     - FF
+     - 0.00
+     - 0.00
+     - +0.23
+     - -0.13
+     - +0.01
+     - 0.00
+   * - 1.0 GHz grade
+     - SS
+     - 0.00
+     - 0.00
+     - +0.46
+     - -0.29
+     - -0.01
+     - +0.01
+   * - 1.0 GHz grade
+     - FF
+     - 0.00
+     - 0.00
+     - +0.25
+     - -0.14
+     - +0.01
+     - 0.00
+
+The inputs have no driver in the models, so the chip top's own drivers count
+in full. A negative setup figure is no fault: the capturing register's clock
+arrives later than the data can reach it from the pin.
 
 Clock insertion
 ---------------

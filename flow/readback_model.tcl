@@ -43,18 +43,25 @@ if {$view eq "block"} {
   link_design scratch_top
 
   # The hand-off SDC gives the clocks, their uncertainty, the loads and the derates; its
-  # delays and exceptions name the block's own pins and do not apply to the model. The
-  # model's checks already hold the derates and its arcs do not, so a top derates the
-  # model as one of its own cells.
-  set derate [setting_from_env READBACK_MODEL_DERATE 1]
+  # delays and exceptions name the block's own pins and do not apply to the model. The top
+  # derates its own cells and wires as the block does, and the block's cell by 1.0,
+  # because every arc of the model holds the block's derate already.
+  set derates 0
   set stream [open $handoff_dir/$design_name.func.$corner.sdc]
   while {[gets $stream line] >= 0} {
-    if {[regexp {^(create_clock|set_clock_uncertainty|set_load) } $line] ||
-        ($derate && [regexp {^set_timing_derate -(early|late) [\d.]+$} $line])} {
+    if {[regexp {^(create_clock|set_clock_uncertainty|set_load) } $line]} {
       eval $line
+    } elseif {[regexp {^set_timing_derate -(early|late) [\d.]+$} $line]} {
+      eval $line
+      incr derates
     }
   }
   close $stream
+  if {$derates != 2} {
+    error "the hand-off SDC has $derates derates of the design, not an early and a late one"
+  }
+  set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$design_name]
+  set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$design_name]
 
   # The model gives the clock's insertion delay as clock tree arcs, which count only
   # on a propagated clock.
@@ -133,5 +140,40 @@ foreach {interface clock patterns} $interfaces {
     puts $table [format "%s\t%s\t%s\tclock_to_output_min\t%.2f\t%s\t%s" $view $corner $interface \
       [get_property $earliest arrival] [get_full_name [get_property $earliest endpoint]] [describe $earliest]]
   }
+}
+
+# CLOCK INSERTION
+# The earliest and latest arrival of the rising edge at a register of each clock. The
+# model gives them as its clock tree arcs, which the report adds as internal latency.
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  sta::redirect_string_begin
+  if {$view eq "block"} {
+    report_clock_latency -clock $clock -digits 4
+  } else {
+    report_clock_latency -clock $clock -include_internal_latency -digits 4
+  }
+  set report [sta::redirect_string_end]
+  set edge ""
+  set pins {}
+  set latency {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(rise|fall) -> } $line -> edge] || $edge ne "rise"} {
+      continue
+    }
+    if {[regexp {network latency (\S+)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $line -> early late]} {
+      set latency [list $early $late]
+      break
+    }
+  }
+  if {[llength $latency] != 2 || [llength $pins] != 2} {
+    error "no rise latency of $name in: $report"
+  }
+  puts $table [format "%s\t%s\t%s\tinsertion_min\t%.2f\t%s\t%s" $view $corner $name \
+    [lindex $latency 0] $name [lindex $pins 0]]
+  puts $table [format "%s\t%s\t%s\tinsertion_max\t%.2f\t%s\t%s" $view $corner $name \
+    [lindex $latency 1] $name [lindex $pins 1]]
 }
 close $table
