@@ -1,19 +1,20 @@
 # TESTBENCH IN THE SIMULATOR
-# The sign-off command runs the same testbench in its own simulator. Here every run of
-# design.json runs four-state, and passes only on exit 0 with its BENCH PASS line.
+# The sign-off command runs the same testbench in its own simulator. Here every run of the
+# grade's design file runs four-state, and passes only on exit 0 with its BENCH PASS line.
 BENCH_DIR ?= build/bench
+BENCH_DESIGN ?= design.json
 BENCH_SOURCES ?= $(BENCH_DIR)/sources.f
 BENCH_THREADS ?= 2
 BENCH_TIMEOUT ?= 300
 BENCH_MODELS = tb/models/fakeram7_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
-BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 
-$(BENCH_DIR)/sources.f: design.json
+$(BENCH_DIR)/sources.f: $(BENCH_DESIGN)
 	mkdir -p $(@D)
-	$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + "$(BENCH_MODELS)".split() + d["bench"]["files"]))' > $@
+	$(PYTHON) -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print("\n".join(d["files"] + "$(BENCH_MODELS)".split() + d["bench"]["files"]))' > $@
 
 bench: $(BENCH_SOURCES) $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	test -s $(BENCH_DIR)/runs.txt
 	@failed=0; \
 	while read -r arguments; do \
