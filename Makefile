@@ -41,6 +41,8 @@ LAYOUT_SDC = constraints/flow$(GRADE_SUFFIX).sdc
 LAYOUT_CONSTRAINTS = $(sort $(LAYOUT_SDC) $(SDC_FILES) constraints/shift.sdc)
 HANDOFF_DIR = $(GRADE_BUILD)/handoff
 SCAN_CHECK_DIR = $(GRADE_BUILD)/scan_check
+BENCH_DESIGN = design$(GRADE_SUFFIX).json
+BENCH_DIR = $(GRADE_BUILD)/bench
 
 include $(wildcard tools/*.mk)
 include mk/scan.mk
