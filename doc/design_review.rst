@@ -2,12 +2,13 @@ Kohala-OB design review
 =======================
 
 Kohala-OB is the order-book matching core of the exchange matching chip, a
-flat ASAP7 block at 900 MHz with 24 ``fakeram7_128x64`` macros in four order
-banks. Before design work started, the plan was reviewed against the
-requirements by readers who had no part in it. They worked concrete cases
-through it step by step: traffic through the pipeline and the engine, limits,
-errors, resets and mode changes, and the budgets for area, pins, timing, clocks
-and power. They reported only faults that they could show with a failing case.
+flat ASAP7 block at 900 MHz, and at 1.0 GHz in a second speed grade, with 24
+``fakeram7_128x64`` macros in four order banks. Before design work started,
+the plan was reviewed against the requirements by readers who had no part in
+it. They worked concrete cases through it step by step: traffic through the
+pipeline and the engine, limits, errors, resets and mode changes, and the
+budgets for area, pins, timing, clocks and power. They reported only faults
+that they could show with a failing case.
 The plan was then fixed, and Kohala-OB specification holds the result.
 
 The table keeps each finding with its failing case, its severity, the fix or
@@ -15,6 +16,8 @@ the reason for none, and the testbench run or flow check that covers it. A
 later change to the architecture is reviewed the same way and adds rows here.
 R14 to R17 come from a second reading of the plan against the requirements,
 after the first layout. Each was then run as a directed test on the design.
+S1 to S5 come from a reading of the plan for the 1.0 GHz grade against its
+budgets, its limits and its mode changes.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +224,58 @@ after the first layout. Each was then run as a directed test on the design.
        ``ring_clk`` edge of a reset, updates just before and just after the
        release, two updates in one reset, and an update well before a reset
        that clears it).
+   * - S1
+     - A shared RTL change made for the faster grade takes the 900 MHz
+       grade's hold slack at FF from +9.3 ps to −3 ps. The pending row that
+       lists the failure keeps the sign-off OPEN, and CI stays green.
+     - high
+     - The 900 MHz grade is signed off again and must reach release 1.0's
+       verdict, with nothing pending but the M4.S.2 row that stands as a
+       fault of the command (``tool:``).
+     - The release 1.1 sign-off run of the 900 MHz configuration.
+   * - S2
+     - An outline of 226.37 by 140.40 um (31,782 um²) meets the area limit of
+       31,902 um², but it moves the north pins and the M9 supply pins on
+       which the chip top's straps sit.
+     - high
+     - Both grades' limits hold the die's width (223.776 um) and height
+       (142.56 um) as goals. The faster grade's LEF abstract is compared with
+       release 1.0's in its outline, its signal pins by name, layer and
+       position, and its M9 supply pins.
+     - The goals check of both configurations, and ``make lef-compare``,
+       whose bad case (a moved pin) is in ``make check-cases``.
+   * - S3
+     - Budgets of 40, 45 and 50% of 1.0 ns leave the outside 400, 450 and
+       500 ps, where the specification gives it 445, 500 and 555 ps over the
+       same wires.
+     - high
+     - The faster grade keeps the specification's budgets in ps, and the
+       block closes the report port paths inside, which started about 28 ps
+       short on release 1.0's layout at 1.0 ns.
+     - The port budgets of the sign-off command, and the faster grade's port
+       slack table for each interface (``make layout-port-timing GRADE=1g``).
+   * - S4
+     - The cells' power scales to 1.0 GHz with the workload, but the 2 mW
+       added for each macro does not, so the static drop and the power handed
+       to the chip top come out about 5 mW a core low.
+     - medium
+     - The faster grade's limits and flow count 2.22 mW a macro.
+     - The power and static-drop checks of the faster grade's sign-off.
+   * - S5
+     - A register added on the flush path to close 1.0 GHz moves a cycle that
+       no testbench run sees (the case of mutant 105), and it changes both
+       grades.
+     - high
+     - Each RTL change passes the testbench and shows no port difference in
+       any cycle against release 1.0's RTL over the 12 runs, in a lockstep
+       harness such as that of ``make mutant-lockstep``, or it is proved
+       sequentially equivalent. A change that would move a cycle is
+       not made and comes to this table as a finding. The faster grade's
+       testbench, gate-level and power runs use its own period
+       (``+period_ns=1.0``).
+     - The lockstep run against release 1.0's RTL for each RTL change. The
+       grade met timing without one, so its RTL is release 1.0's. The
+       testbench runs of the faster grade's sign-off.
 
 The testbench runs named above are these.
 

@@ -8,7 +8,8 @@ matches them in price-time priority and returns execution reports and
 top-of-book updates. A configuration ring on a slow clock of its own holds the
 instrument IDs, price bands and tick encodings.
 
-The block is ``kohala_ob``, closed flat as one level in ASAP7 at 900 MHz. It
+The block is ``kohala_ob``, closed flat as one level in ASAP7 from one RTL in
+two speed grades, 900 MHz and 1.0 GHz, which share the outline and the pins. It
 holds about 53,000 standard cells and 24 ``fakeram7_128x64`` macros. The
 architecture was first drawn on a 256x64 SRAM shape that the new memory
 release withdraws. We rebuilt the order banks on the 128x64 shape with
@@ -16,7 +17,9 @@ twice the macros and no added latency.
 
 The ports, the record and register fields, and the outcome wherever two
 requests meet are given in Kohala-OB interface. This document gives the
-design behind them and the sizes and margins that follow from it.
+design behind them and the sizes and margins that follow from it. Its figures
+are those of the 900 MHz grade, and section Speed grades gives the ones that
+change at 1.0 GHz.
 
 Units of the design
 -------------------
@@ -825,8 +828,8 @@ The outline was set at RTL freeze from the frozen netlist, which holds
 21.6 um each). That gives *A* = 16,093 / 0.53 = 30,364 um², *H* = 138.24 um
 (64 steps of 2.16 um) and *W* = 219.46 um (508 steps of 0.432 um), a core of
 219.46 by 138.24 um at 1.588 to 1. The die is 223.78 by 142.56 um
-(31,902 um²). The outline is fixed at these figures, and the die area is a
-goal of the sign-off configuration.
+(31,902 um²). The outline is fixed at these figures, and the die's area,
+width and height are goals of the sign-off configuration.
 
 The banks stand along the south edge. Each bank is two columns of three
 macros, stacked 2.16 um apart and mirrored so that the pin edges (M4) face a
@@ -999,3 +1002,118 @@ the 0.7 V supply at the typical corner where the power is computed. Each macro
 counts 2 mW (an estimate), and the south band carries 48 mW of macro power, or
 69 mA at 0.7 V, on top of its logic. The logic's share comes from the activity
 of the testbench's workload run.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL. The 900 MHz grade is
+the one described above. The 1.0 GHz grade runs ``clk`` at 1.0 ns in
+``func`` and is otherwise the same block, so the chip top can place either
+grade in the same slot. Both grades have these in common:
+
+* the outline, 223.776 by 142.56 um and at most 31,902 um², whose width and
+  height are goals of both grades' limits
+* the signal pins by name, layer and position, and the M9 supply pins
+* the 24 ``fakeram7_128x64`` macros
+* the function, cycle by cycle at the ports
+* the 20 ns ring clock, the 10 ns ``shift`` period on every clock, and the
+  8 ps hold and 27 ps setup uncertainty
+* the ``BUFx2_ASAP7_75t_R`` input driver and the 10 fF output load
+* static drop within 2.5%, signals on M1 to M7 and the supply up to M9
+* the cell limit and the testbench goals
+
+The outside part of a port path belongs to the gateway or the receiver and
+their wires, and it does not shrink with the block's period. The 1.0 GHz grade
+therefore keeps the port budgets in ps, and their share of the period grows.
+
+.. list-table:: Port budgets in ``func`` by grade
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ps)
+     - Share of 1.111 ns
+     - Share of 1.0 ns
+     - Inside at 1.0 ns, after uncertainty (ps)
+   * - ``ord_*``
+     - 445
+     - 40%
+     - 44.5%
+     - 528
+   * - ``rpt_*``
+     - 500
+     - 45%
+     - 50%
+     - 473
+   * - ``tob_*``
+     - 555
+     - 50%
+     - 55.5%
+     - 418
+   * - ``ring_*``
+     - 8,000
+     - 40% of 20 ns
+     - 40% of 20 ns
+     - 11,973
+
+The core scan chains' ports are timed in ``func`` too, at 40% of the core
+period, which is 444 ps at 900 MHz and 400 ps at 1.0 GHz. In ``shift`` both
+grades keep 4,000 ps of the 10,000 ps period at every port.
+
+The estimates of section Margins carry over with less room. The capture of
+``ord_data`` still needs about 110 ps of its 528 ps. Reports and book updates
+spend about 175 ps between their registers and the pins, out of 473 and
+418 ps. The R, L and F stages come to 512, 692 and about 720 ps, which leaves
+488, 308 and about 280 ps of the 1,000 ps period, against 599, 419 and about
+391 ps at 1.111 ns.
+
+An order gives its first report at most 7 cycles after it enters, so the
+latency bound falls from 7.8 ns to 7.0 ns. The throughput goals count orders
+per cycle (one a cycle with alternating instruments, one every two cycles on
+one instrument), so they rise with the clock from 900 and 450 million orders a
+second to 1,000 and 500 million.
+
+Both grades cap SLVT cells at 32% of instances. The 900 MHz grade uses none.
+The 1.0 GHz grade takes SLVT cells in synthesis and in timing repair, and the
+project's SLVT check holds their share on the netlist and on the placed and
+routed design.
+
+The macro power estimate is 2 mW a macro at 900 MHz and scales with the
+clock to 2.22 mW at 1.0 GHz. The south band then carries 53.3 mW of macro
+power, or 76 mA at 0.7 V, against 48 mW and 69 mA. The logic's share comes
+from the workload run, which the testbench runs at 1.0 ns for this grade.
+
+Because one RTL serves both grades, a change made to close 1.0 GHz changes the
+900 MHz grade as well. No pipeline stage may be added where the testbench
+would see it. The paths that the requirements hold to one cycle stay so: the
+price compare, the insert-position select and the shift of the level arrays,
+and the residual subtract, the zero detect and the forward of the match
+engine. Each RTL change must pass the testbench and show no difference at any
+port in any cycle against the release 1.0 RTL over the 12 testbench runs, or
+be proved sequentially equivalent to it. A change that would move a cycle is
+not made and goes to Kohala-OB design review as a finding.
+
+The grade is chosen on the make command line. The default, ``GRADE=900m``,
+builds the 900 MHz grade as before, and ``make <target> GRADE=1g`` builds the
+1.0 GHz grade in a folder of its own.
+
+.. list-table:: Build inputs by grade
+   :header-rows: 1
+
+   * - Input
+     - ``GRADE=900m``
+     - ``GRADE=1g``
+   * - Build folder
+     - ``build/``
+     - ``build/1g/``
+   * - Constraints, synthesis and sign-off
+     - ``constraints/func.sdc``
+     - ``constraints/func_1g.sdc``
+   * - Constraints, layout
+     - ``constraints/flow.sdc``
+     - ``constraints/flow_1g.sdc``
+   * - Flow settings
+     - ``flow/settings.tcl``
+     - ``flow/settings.tcl``, then ``flow/grade_1g.tcl``
+   * - Sign-off configuration
+     - ``signoff/kohala_ob.toml``
+     - ``signoff/kohala_ob_1g.toml``
