@@ -161,7 +161,7 @@ worst-paths:
 # README PICTURE
 # The committed picture is the routed layout's signal view, scaled down.
 doc-picture: $(LAYOUT_DIR)/pictures/final.png
-	convert $< -resize 640x -colors 64 PNG8:doc/layout.png
+	convert $< -resize 640x -colors 64 PNG8:doc/layout$(GRADE_SUFFIX).png
 
 # CONTINUOUS INTEGRATION
 # The 1.0 GHz grade's lock is checked too. Its early sign-off takes nine minutes more and is left out.
