@@ -232,7 +232,8 @@ budgets, its limits and its mode changes.
      - The 900 MHz grade is signed off again and must reach release 1.0's
        verdict, with nothing pending but the M4.S.2 row that stands as a
        fault of the command (``tool:``).
-     - The release 1.1 sign-off run of the 900 MHz configuration.
+     - The release 1.1 sign-off run of the 900 MHz configuration (r13:
+       ``SIGNOFF OPEN``, open only M4.S.2).
    * - S2
      - An outline of 226.37 by 140.40 um (31,782 um²) meets the area limit of
        31,902 um², but it moves the north pins and the M9 supply pins on
@@ -243,7 +244,8 @@ budgets, its limits and its mode changes.
        release 1.0's in its outline, its signal pins by name, layer and
        position, and its M9 supply pins.
      - The goals check of both configurations, and ``make lef-compare``,
-       whose bad case (a moved pin) is in ``make check-cases``.
+       whose bad case (a moved pin) is in ``make check-cases`` (r13: both
+       grades' abstracts match release 1.0's).
    * - S3
      - Budgets of 40, 45 and 50% of 1.0 ns leave the outside 400, 450 and
        500 ps, where the specification gives it 445, 500 and 555 ps over the
@@ -253,14 +255,16 @@ budgets, its limits and its mode changes.
        block closes the report port paths inside, which started about 28 ps
        short on release 1.0's layout at 1.0 ns.
      - The port budgets of the sign-off command, and the faster grade's port
-       slack table for each interface (``make layout-port-timing GRADE=1g``).
+       slack table for each interface (``make layout-port-timing GRADE=1g``;
+       r13: reports +62.4 ps at SS).
    * - S4
      - The cells' power scales to 1.0 GHz with the workload, but the 2 mW
        added for each macro does not, so the static drop and the power handed
        to the chip top come out about 5 mW a core low.
      - medium
      - The faster grade's limits and flow count 2.22 mW a macro.
-     - The power and static-drop checks of the faster grade's sign-off.
+     - The power and static-drop checks of the faster grade's sign-off (r13:
+       130.2 mW, 0.47%).
    * - S5
      - A register added on the flush path to close 1.0 GHz moves a cycle that
        no testbench run sees (the case of mutant 105), and it changes both

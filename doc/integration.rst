@@ -2,18 +2,26 @@ Kohala-OB integration notes
 ===========================
 
 Kohala-OB is delivered to the chip top as one flat hard block, ``kohala_ob``,
-in ASAP7. It runs its order path on ``clk`` at 900 MHz and its configuration
-ring on ``ring_clk`` at 50 MHz, and it holds 24 ``fakeram7_128x64`` macros in
-four banks along its south edge. The chip carries 32 instances of it. These
-notes give what the chip top receives and what it must provide. The ports and
-their rules are in Kohala-OB interface.
+in ASAP7. It runs its order path on ``clk`` and its configuration ring on
+``ring_clk`` at 50 MHz, and it holds 24 ``fakeram7_128x64`` macros in four
+banks along its south edge. The chip carries 32 instances of it. The block
+comes in two speed grades, with ``clk`` at 900 MHz or at 1.0 GHz. Both have
+the same outline, pins, supply pins and cycle behaviour, so either fits the
+same slot. These notes give what the chip top receives and what it must
+provide, for the 900 MHz grade first and then where the 1.0 GHz grade
+differs. The ports and their rules are in Kohala-OB interface.
 
 Views
 -----
 
 ``make handoff`` builds the views from a clean checkout of the block's
 repository and the installed tools into ``build/handoff/``, after the layout
-if that is not built yet. ``RUN=name`` names the run in the manifest.
+if that is not built yet, and ``make handoff GRADE=1g`` builds those of the
+1.0 GHz grade into ``build/1g/handoff/``. ``RUN=name`` names the run in the
+manifest. Each grade gives the same files, listed below. ``make lef-compare``
+holds each grade's abstract to release 1.0's in outline, every pin shape, the
+M9 supply pins and the metal obstructions. The 1.0 GHz abstract also
+obstructs the SLVT implant layers, which the 900 MHz grade does not use.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +151,9 @@ The chip top may use the outside share of each port budget in Kohala-OB
 specification, section Margins: 445 ps for the orders, 500 ps for the reports
 and 555 ps for the book updates, each way, 8 ns for the ring, and 4 ns for
 all ports in ``shift``. The budgets count from the mean clock arrival at the
-block's port registers, not from its clock pin. The block assumes that each
-input is driven by a ``BUFx2_ASAP7_75t_R`` and that each output sees 10 fF.
+block's port registers, not from its clock pin. The 1.0 GHz grade keeps the
+same budgets in ps. The block assumes that each input is driven by a
+``BUFx2_ASAP7_75t_R`` and that each output sees 10 fF.
 The minimum delays are 0, so the block meets hold even for an outside path of
 zero delay.
 
@@ -152,8 +161,8 @@ The Liberty models give the same port timing from the clock pin. The table
 lists, for each interface, the worst input setup and hold and the latest and
 earliest clock-to-output of the models, in ps from the rising edge at the
 block's clock pin, with 10 fF on each output and no input driver. The models
-come from run r10 and were timed in a scratch top, and the figures hold the
-block's 5% on-chip derate. Scan is in ``func`` here, and chains 0 to 14 are on
+of the 900 MHz grade come from run r13 (equal to r10's) and were timed in a
+scratch top, and the figures hold the block's 5% on-chip derate. Scan is in ``func`` here, and chains 0 to 14 are on
 ``clk``, chain 15 on ``ring_clk``.
 
 .. list-table::
@@ -219,13 +228,13 @@ setup and 19 ps less hold than the block's own timing at SS.
 compares it with the block's own extracted timing: the worst input setup and
 hold and the latest and earliest clock-to-output of each interface, and the
 earliest and latest clock insertion of each clock. It fails on any difference
-over 2 ps. The largest differences, in ps, were these:
+over 2 ps. The largest differences in run r13, in ps, were these:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 8 8 8 14 14 14 14
 
-   * - Development build
+   * - Grade
      - Corner
      - Setup
      - Hold
@@ -233,7 +242,7 @@ over 2 ps. The largest differences, in ps, were these:
      - Clock to output, earliest
      - Insertion, latest
      - Insertion, earliest
-   * - 900 MHz grade
+   * - 900 MHz
      - SS
      - 0.00
      - 0.00
@@ -241,7 +250,7 @@ over 2 ps. The largest differences, in ps, were these:
      - -0.28
      - 0.00
      - 0.00
-   * - 900 MHz grade
+   * - 900 MHz
      - FF
      - 0.00
      - 0.00
@@ -249,21 +258,21 @@ over 2 ps. The largest differences, in ps, were these:
      - -0.13
      - +0.01
      - 0.00
-   * - 1.0 GHz grade
+   * - 1.0 GHz
      - SS
-     - 0.00
-     - 0.00
-     - +0.46
-     - -0.29
-     - -0.01
      - +0.01
-   * - 1.0 GHz grade
+     - 0.00
+     - +0.41
+     - -0.32
+     - 0.00
+     - +0.01
+   * - 1.0 GHz
      - FF
-     - 0.00
-     - 0.00
-     - +0.25
-     - -0.14
      - +0.01
+     - 0.00
+     - +0.33
+     - -0.17
+     - 0.00
      - 0.00
 
 The inputs have no driver in the models, so the chip top's own drivers count
@@ -275,7 +284,7 @@ Clock insertion
 
 The block's clock trees start at its ``clk`` and ``ring_clk`` pins. The mean
 arrival at the 598 port registers on ``clk`` is 273.7 ps at SS and 167.4 ps
-at FF (run r10), and the arrivals at those registers lie within about
+at FF (runs r10 and r13), and the arrivals at those registers lie within about
 21 ps of that mean. The models carry the insertion delay as their clock-tree
 arcs (``max_clock_tree_path`` and ``min_clock_tree_path``). The chip top
 balances its ``clk`` tree so that the gateway's registers see the clock at the
@@ -328,11 +337,84 @@ polarity, because the ASAP7 scan flop has an inverted output only. The macros
 are not on the chains. ``test_mode`` opens all clock gates in the block and
 must be 0 in functional operation, as must ``scan_en``.
 
+The 1.0 GHz grade
+-----------------
+
+The 1.0 GHz grade is the same block with ``clk`` at 1.0 ns. Its views, pins,
+supply pins, placement rules, scan chains and port budgets in ps are those
+above. Its cells include SLVT cells, 5.8% of the placed instances, and its
+hold repair keeps a margin of 20 ps, so its hold slack at FF is 15.1 ps
+against the 900 MHz grade's 9.3 ps. The figures below are from run r13.
+
+The grade's models, timed as above with the block's derate in every arc,
+give these port figures, in ps from the rising edge at the block's clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Interface
+     - Input setup, SS / FF
+     - Input hold, SS / FF
+     - Clock to output, latest, SS / FF
+     - Clock to output, earliest, SS / FF
+   * - Orders
+     - 53.0 / 10.0
+     - 154.5 / 112.8
+     - 620.2 / 356.9
+     - 396.7 / 219.8
+   * - Reports
+     - 168.4 / 102.9
+     - 163.0 / 106.1
+     - 577.2 / 342.8
+     - 361.7 / 203.5
+   * - Book updates
+     - 53.3 / 25.6
+     - 158.8 / 109.5
+     - 502.0 / 279.5
+     - 354.5 / 199.8
+   * - Ring
+     - 964.5 / 475.6
+     - 21.1 / 33.8
+     - 499.0 / 254.4
+     - 405.6 / 217.4
+   * - Scan, chains 0 to 14
+     - 24.8 / -3.4
+     - 156.2 / 110.7
+     - 603.7 / 324.3
+     - 410.1 / 227.8
+   * - Scan, chain 15
+     - 41.3 / 15.6
+     - 53.9 / 52.8
+     - 521.4 / 271.3
+     - 435.7 / 233.7
+
+The mean clock arrival at the 598 port registers on ``clk`` is 263.1 ps at SS
+and 157.5 ps at FF, and the arrivals lie within about 24 ps of that mean. The
+models' clock-tree arcs give an insertion of 155.9 to 270.5 ps at SS and 98.5
+to 167.1 ps at FF on ``clk``. The chip top balances its ``clk`` tree to the
+grade that it places, since the two grades' insertion differs by about 10 ps.
+
+The grade's static drop is 0.47% with 2.22 mW a macro (53.3 mW into the south
+band), the 900 MHz estimate scaled with the clock. Its power in the
+testbench's workload at 1.0 ns is 130.2 mW, against 117.7 mW for the 900 MHz
+grade at 1.111 ns. Both are estimates.
+
+One testbench case of the grade stays open. The ``ring_update`` case counts a
+wait for the ring in core cycles sized for 1.111 ns, so at 1.0 ns one of its
+stalled commits outlasts the stall that the case sets up, and the case fails
+on the RTL and on both netlists. The same RTL passes the case at 1.04 ns and
+above. It is a limit of the case, not of the block. The ring's accesses take
+the same time in ns at either clock, so they take more core cycles at
+1.0 GHz than the case allows for.
+
 Open items
 ----------
 
-The block is not signed off. The sign-off command passes every check but one
-rule of its DRC deck, M4.S.2 (minimum M4 spacing), whose markers all lie
+Neither grade is signed off. In the 900 MHz grade the sign-off command passes
+every check but one rule of its DRC deck, M4.S.2 (minimum M4 spacing). The
+1.0 GHz grade has the same DRC item open, and the ``ring_update`` case above
+with the coverage and mutant checks that wait on it. The M4.S.2 markers all lie
 inside the ``fakeram7_128x64`` abstract, in the 24 nm gaps that the macro's
 own LEF draws between its M4 supply bars and its signal pins. We take that as
 a fault of the command or of the macro's abstract, not of the block, and list

@@ -31,7 +31,7 @@ The top module ``kohala_ob`` has these ports, in this order.
      - in
      - 1
      -
-     - Core clock, 900 MHz (1.111 ns).
+     - Core clock, 900 MHz (1.111 ns) or 1.0 GHz (1.0 ns) by speed grade.
    * - ``rst_n``
      - in
      - 1

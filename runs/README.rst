@@ -4,8 +4,10 @@ Runs
 Each row is one synthesis, layout or sign-off run that decided something. Slack is in
 picoseconds at the slow corner (setup) and the fast corner (hold); the layout rows give
 the flow's own figures and the sign-off rows the sign-off command's, in the ``func``
-mode. ``runs/signoff.csv`` holds the figures that r09 and r10 recorded, equal to r07's. Overflow counts global-route edges over the reduced capacity that have no free
-track. A record of each run follows the table.
+mode. Rows from r11 on name their grade. ``runs/signoff.csv`` holds the figures
+that the last full sign-off of each grade recorded. Overflow counts global-route
+edges over the reduced capacity that have no free track. A record of each run
+follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +112,39 @@ track. A record of each run follows the table.
      - 0
      - M4.S.2 open (in the macro)
      - die 223.78 x 142.56 um, 52,848 cells
+   * - r11
+     - 8b796dc
+     - 1.0 GHz grade: first layout and full sign-off; ring_update fails at 1.0 ns
+     - +45.3
+     - 0
+     - +7.3
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um, 52,155 cells
+   * - r12
+     - 8b796dc, hold margin 20 ps
+     - 1.0 GHz grade: routed, timing sign-off only
+     - +37.0
+     - 0
+     - +15.1
+     - 0
+     - not run
+     - die 223.78 x 142.56 um, 63,306 placed cells
+   * - r13
+     - 9da5fd0
+     - release 1.1, 900 MHz grade: full sign-off, clean checkout, hand-off views and read-back
+     - +52.5
+     - 0
+     - +9.3
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um, 52,848 cells
+   * - r13
+     - 9da5fd0
+     - release 1.1, 1.0 GHz grade: full sign-off, clean checkout, hand-off views and read-back; ring_update open
+     - +37.0
+     - 0
+     - +15.1
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um, 52,155 cells

@@ -16,3 +16,20 @@ kohala_ob,setup_slack_ns,0.05254
 kohala_ob,synth_cells,52848
 kohala_ob,timed_endpoints,50326
 kohala_ob,wire_length_um,485787
+kohala_ob_1g,bench_alternating_orders_per_cycle,1
+kohala_ob_1g,bench_cycles,11015
+kohala_ob_1g,bench_report_latency_cycles,7
+kohala_ob_1g,bench_same_instrument_orders_per_cycle,0.503
+kohala_ob_1g,cell_area_um2,9647.8
+kohala_ob_1g,core_area_um2,30337.6
+kohala_ob_1g,die_area_um2,31901.5
+kohala_ob_1g,excepted_endpoints,1244
+kohala_ob_1g,exceptions,8
+kohala_ob_1g,hold_slack_ns,0.015107
+kohala_ob_1g,max_delays_ns,2.111
+kohala_ob_1g,period_ns,1
+kohala_ob_1g,power_mw,130.231
+kohala_ob_1g,setup_slack_ns,0.037019
+kohala_ob_1g,synth_cells,52155
+kohala_ob_1g,timed_endpoints,50326
+kohala_ob_1g,wire_length_um,480762
