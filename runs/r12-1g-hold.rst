@@ -38,3 +38,9 @@ slack,electrical,clocks`` on it. The other checks were not run here.
 Hold at FF gained 7.8 ps for 8.3 ps of setup and 2,666 cells. The SLVT
 count fell from 5,956 to 3,680 and the RVT count rose by 3,231. We did not
 trace which repair step made that shift.
+
+The five worst setup endpoints at SS and hold endpoints at FF of this run
+(``scripts/worst_paths.py`` on its sign-off folder) equal those of r13's 1.0 GHz
+grade, listed in ``runs/r13-release.rst``, because the two layouts are the
+same. The worst setup path is the ingress's tick product. The worst hold
+endpoint is a macro write-data pin of engine 1's ask bank, at +15.1 ps.
