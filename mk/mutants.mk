@@ -28,7 +28,7 @@ mutant-check:
 	$(call mutant_bench,$(MUTANT_DIR)/design,rtl) || { tail -20 $(MUTANT_DIR)/design/build.log; exit 1; }
 	@failed=0; \
 	while read -r number kind arguments; do \
-	  folder=$(MUTANT_DIR)/$$number; \
+	  folder=$(MUTANT_DIR)/$$number-$$kind; \
 	  mkdir -p $$folder; cp -r rtl $$folder/rtl; \
 	  if ! (cd $$folder && patch -s -p1 < $(CURDIR)/$(MUTANT_CASES)/$$number.patch); then \
 	    echo "ERROR $$number: patch does not apply"; failed=1; continue; fi; \
@@ -131,4 +131,53 @@ proof-level-insert:
 	cd $(PROOF_DIR) && timeout 600 sby -f level_insert.sby > sby.log 2>&1; status=$$?; \
 	  grep 'summary' sby.log | tail -3; test $$status -eq 0 && grep -q 'DONE (PASS' sby.log
 
-.PHONY: mutant-check mutant-lockstep proof-level-insert
+# The mutant-105 proof compares one step of engine 1 in the design with one step of the mutant,
+# whose pending flush keeps its value through a core reset. Under the relation of
+# tests/formal/mutant_105_step.svh, one SAT call shows that the outputs and macro accesses agree and
+# that the next states are related again, so the two engines agree in every cycle. Each bank's
+# macros are black boxes, test_mode is 0, each clock gate is the load enable of its flops, and
+# undefined values are read once as 0 and once as 1.
+PROOF_PATCH ?= $(MUTANT_CASES)/105.patch
+PROOF_STEP = read_slang --top ob_match -G LEVELS=16 -G INDEX=1 --single-unit $(CURDIR)/$(PROOF_RTL)/ob_pkg.sv \
+  $(CURDIR)/tests/formal/ob_clock_gate_open.sv $(CURDIR)/tests/formal/ob_sram_box.sv \
+  prepared/ob_bank.sv prepared/ob_level_array.sv prepared/ob_match.sv; \
+  hierarchy -top ob_match; proc; flatten; opt_clean; async2sync; dffunmap; \
+  expose -evert-dff t:$$dff; expose -evert t:ob_sram_128x64; opt_clean
+PROOF_SAT = read_verilog -sv design/step.v mutant/step.v; hierarchy; proc; setundef -$$value; \
+  read_verilog -sv miter.sv; hierarchy -top miter; proc; flatten; opt -fast; sat -verify -prove ok 1 -timeout 1500 miter
+
+proof-mutant-105:
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)/design $(PROOF_DIR)/mutant
+	cp -r $(PROOF_RTL) $(PROOF_DIR)/mutant/rtl
+	cd $(PROOF_DIR)/mutant && patch -s -p1 < $(CURDIR)/$(PROOF_PATCH)
+	! diff -q $(PROOF_RTL)/ob_match.sv $(PROOF_DIR)/mutant/rtl/ob_match.sv > /dev/null
+	$(PYTHON) tests/formal/prepare.py --rtl $(PROOF_RTL) --bank --out $(PROOF_DIR)/design/prepared
+	$(PYTHON) tests/formal/prepare.py --rtl $(PROOF_DIR)/mutant/rtl --bank --out $(PROOF_DIR)/mutant/prepared
+	for copy in design mutant; do \
+	  (cd $(PROOF_DIR)/$$copy && yosys -q -l step.log -p '$(PROOF_STEP); rename ob_match step_'$$copy'; write_verilog -noattr step.v') \
+	    || exit 1; \
+	done
+	cp tests/formal/mutant_105_step.svh $(PROOF_DIR)/
+	$(PYTHON) tests/formal/step_miter.py --left $(PROOF_DIR)/design/step.v step_design \
+	  --right $(PROOF_DIR)/mutant/step.v step_mutant --own f_book flush_pending --tie "test_mode=1'b0" \
+	  --extra h1 h2 --include mutant_105_step.svh > $(PROOF_DIR)/miter.sv
+	cd $(PROOF_DIR) && for value in zero one; do \
+	  timeout 1800 yosys -q -l sat_$$value.log -p "$(PROOF_SAT)" > /dev/null 2>&1 & \
+	done; wait
+	for value in zero one; do \
+	  grep -q 'no model found: SUCCESS' $(PROOF_DIR)/sat_$$value.log || \
+	    { echo "ERROR undefined values as $$value: no proof ($(PROOF_DIR)/sat_$$value.log)"; exit 1; }; \
+	  echo "undefined values as $$value: $$(grep -m1 'no model found' $(PROOF_DIR)/sat_$$value.log)"; \
+	done
+
+# The same proof on a mutant that raises engine 1's pending flush at every reset must find a
+# counterexample.
+proof-mutant-105-fault:
+	! $(MAKE) --no-print-directory proof-mutant-105 PROOF_PATCH=tests/formal/mutant_105_bad.patch \
+	  PROOF_DIR=$(PROOF_DIR)-fault > /dev/null 2>&1
+	grep -q 'model found: FAIL' $(PROOF_DIR)-fault/sat_zero.log
+	grep -q 'model found: FAIL' $(PROOF_DIR)-fault/sat_one.log
+	@echo "proof-mutant-105 finds a counterexample on tests/formal/mutant_105_bad.patch"
+
+.PHONY: mutant-check mutant-lockstep proof-level-insert proof-mutant-105 proof-mutant-105-fault
