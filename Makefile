@@ -77,6 +77,25 @@ DRC_MARKERS = $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/drc/violations.txt
 check-macro-spacing:
 	$(PYTHON) scripts/check_macro_spacing.py --lef $(MACRO_LEF) --def $(FINAL_DEF) --violations $(DRC_MARKERS)
 
+# DRC REVIEW
+# Each sign-off run's DRC check draws a sample of the die's windows, and --seed draws others. The
+# review runs that check once for each seed, each into a folder of its own, holds every marker to
+# the macro-gap stand-in and counts the windows that the draws covered together. It runs outside
+# make signoff and CI.
+DRC_SEEDS ?= 1 2 3 4
+DRC_REVIEW_DIR = $(GRADE_BUILD)/drc_review
+
+drc-review: layout
+	mkdir -p $(DRC_REVIEW_DIR)
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only drc --seed $$seed --out $(DRC_REVIEW_DIR)/seed$$seed \
+	    > $(DRC_REVIEW_DIR)/seed$$seed.log 2>&1; \
+	  grep -E '^(PASS|OPEN) +drc ' $(DRC_REVIEW_DIR)/seed$$seed.log || { tail -5 $(DRC_REVIEW_DIR)/seed$$seed.log; exit 1; }; \
+	  $(MAKE) --no-print-directory check-macro-spacing DRC_MARKERS=$(DRC_REVIEW_DIR)/seed$$seed/drc/violations.txt || exit 1; \
+	done
+	$(PYTHON) scripts/drc_windows.py --def $(FINAL_DEF) $(foreach seed,$(DRC_SEEDS),$(DRC_REVIEW_DIR)/seed$(seed)/drc) \
+	  | tee $(DRC_REVIEW_DIR)/windows.txt
+
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_slvt.py $(PLACED_DEF)
@@ -97,6 +116,8 @@ check-cases: reset-check-fault bench-fault
 	$(MAKE) equivalence-fault EQ_NETLIST=$(PLACED_NETLIST)
 	! $(PYTHON) scripts/check_withdrawn_shape.py tests/cases/withdrawn_shape.v
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.def
+	mkdir -p build/drc_no_cuts
+	! $(PYTHON) scripts/drc_windows.py --def $(PLACED_DEF) build/drc_no_cuts
 	$(MAKE) scan-check-case SCAN_NETLISTS=$(PLACED_NETLIST)
 	! $(PYTHON) scripts/check_macro_spacing.py --lef $(MACRO_LEF) --def $(PLACED_DEF) --violations tests/cases/macro_spacing_stray.txt
 	! $(PYTHON) scripts/port_timing.py --modes func --corners slow --tsv /dev/null --out /dev/null tests/cases/port_timing_no_ring.tsv
@@ -171,4 +192,4 @@ ci: memories bench signoff-function layout-ci signoff-early
 	$(MAKE) check-shapes check-slvt reset-check check-cases
 	$(MAKE) scan-check SCAN_NETLISTS=$(PLACED_NETLIST)
 
-.PHONY: doc-picture memories synth check-shapes check-macro-spacing check-slvt lef-compare check-cases signoff-function signoff-lock signoff-early signoff worst-paths worst-paths-fixture ci
+.PHONY: doc-picture memories synth check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-lock signoff-early signoff worst-paths worst-paths-fixture ci
