@@ -148,3 +148,12 @@ follows the table.
      - 0
      - M4.S.2 open (in the macro)
      - die 223.78 x 142.56 um, 52,155 cells
+   * - r14
+     - 9da5fd0 layouts; ea1c4bd, 7f83078
+     - review: DRC row tried again, DRC draws of both grades, proof of mutant 105
+     -
+     -
+     -
+     -
+     - M4.S.2 only, in 220 and 211 of 345 windows
+     - unchanged
