@@ -18,6 +18,7 @@ R14 to R17 come from a second reading of the plan against the requirements,
 after the first layout. Each was then run as a directed test on the design.
 S1 to S5 come from a reading of the plan for the 1.0 GHz grade against its
 budgets, its limits and its mode changes.
+S6 comes from the faster grade's first testbench runs at its own period.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +281,27 @@ budgets, its limits and its mode changes.
      - The lockstep run against release 1.0's RTL for each RTL change. The
        grade met timing without one, so its RTL is release 1.0's. The
        testbench runs of the faster grade's sign-off.
+   * - S6
+     - The ``ring_update`` case waits 5,600 core cycles after shifting a ring
+       frame of 300 ``ring_clk`` periods (6,000 ns) before its first stalled
+       commit, a count that only covers the frame at 1.111 ns. At 1.0 ns the
+       wait ends about 410 ns before the frame does, so the ``ring_update``
+       made during the stall queues behind the shift and outlasts the stall,
+       and the testbench's stall check fails. ``core_reset``'s step "reset
+       while a flush waits behind a sweep" holds the same wait: at 1.0 ns it
+       passes, but its commit lands 324 ns after the sweep has ended, so the
+       step does not test what it says.
+     - high
+     - The case generator sizes every wait that stands for ring time from the
+       frame's length in ns, the shortest clk period that the testbench is
+       run at (1.0 ns) and a margin of ten ``ring_clk`` periods: 6,200
+       cycles. Only those seven waits change, in the two cases' stimulus
+       files; the other ten cases and every expected stream regenerate byte
+       for byte.
+     - ``make ring-trace``: both cases at 1.0 and 1.111 ns, with the
+       simulator's trace judged by ``scripts/ring_waits.py`` (r15). Its bad
+       case, release 1.1's waits in ``core_reset`` at 1.0 ns, is in ``make
+       check-cases``. The testbench runs of both grades' sign-off.
 
 The testbench runs named above are these.
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import math
 import random
 import sys
 from collections import deque
@@ -70,6 +71,20 @@ FRAMES = 16
 CHECKPOINTS = 256
 
 QUANTITY_MAX = (1 << 24) - 1
+
+# RING TIME
+# A ring frame is 300 shifts of the 20 ns ring_clk. A step that must wait until a frame has shifted
+# counts core cycles, so the count is sized from the frame's length in ns and the shortest clk period
+# that the testbench is run at (1.0 ns, the 1.0 GHz grade); at a longer period the same count lasts
+# longer. The margin covers the ring host's wait for a falling edge of ring_clk before the frame's
+# first shift and leaves nine more ring_clk periods of headroom, about the 222 ns that 5,600 cycles
+# left at 1.111 ns.
+RING_FRAME_SHIFTS = 300
+RING_PERIOD_NS = 20.0
+SHORTEST_CLK_PERIOD_NS = 1.0
+RING_WAIT_MARGIN_NS = 10 * RING_PERIOD_NS
+RING_FRAME_WAIT = math.ceil((RING_FRAME_SHIFTS * RING_PERIOD_NS + RING_WAIT_MARGIN_NS) / SHORTEST_CLK_PERIOD_NS)
+
 BOOKS = [(0, BUY), (0, SELL), (1, BUY), (1, SELL)]
 
 ID0 = 0x2A01
@@ -1164,7 +1179,7 @@ def core_reset(case):
             case.sell(1, case.random.randint(1, 50), MID[1] + 20 + level)
     case.drain()
     case.shift(config0, InstrumentConfig.make(ID_OTHER))
-    case.wait(5600)
+    case.wait(RING_FRAME_WAIT)
     case.buy(1, QUANTITY_MAX, 0, MARKET)
     case.update()
     case.core_reset(flags=F_EMPTY_TOPS | F_QUIET_RING)
@@ -1354,7 +1369,7 @@ def ring_update(case):
         populate(case, 1, levels=3, per_level=2)
         case.drain()
         case.shift(config, config1)
-        case.wait(5600)
+        case.wait(RING_FRAME_WAIT)
         case.ready(mode=ready_mode, probability=48, low=ready_low)
         case.update()
         one_fill_traffic(case, 1, 60)
@@ -1376,7 +1391,7 @@ def ring_update(case):
     # and the bench makes the ring accesses once ord_ready has fallen.
     def stalled_commit(frames, held, waiting, low, ring_reset=False):
         case.shift(frames[0], config1)
-        case.wait(5600)
+        case.wait(RING_FRAME_WAIT)
         case.ready(low=low)
         for _ in range(STALL_FILLERS):
             case.sell(0, 1, 1200, IOC, flags=F_HELD)
