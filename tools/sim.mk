@@ -42,4 +42,51 @@ bench-fault: $(BENCH_SOURCES)
 	  tail -2 $(BENCH_BROKEN)/core_reset.log; \
 	  test $$status -eq 1 && grep -q '^BENCH FAIL' $(BENCH_BROKEN)/core_reset.log
 
-.PHONY: bench bench-fault
+# RING STEP TRACES
+# The two cases whose waits stand for ring time run at the shortest and the longest clk period of
+# the grades, four-state, with tests/trace/ring_trace.sv as a second top beside the unchanged
+# testbench. scripts/ring_waits.py pairs the traced ring accesses with the stimulus and judges
+# the times; each run's table is left in RING_TRACE_DIR. The bad case puts the 5,600-cycle waits
+# of release 1.1 back into a copy of core_reset, whose run still passes at 1.0 ns while its
+# commit no longer lands in the sweep.
+RING_TRACE_DIR ?= build/ring_trace
+RING_TRACE_CASES ?= core_reset ring_update
+RING_TRACE_PERIODS ?= 1.0 1.111
+RING_TRACE_TOP = tests/trace/ring_trace.sv
+
+define ring_trace_run
+timeout $(BENCH_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(BENCH_THREADS) -f $(1) $(5) \
+  --top kohala_ob_tb --top ring_trace +test=$(2) +period_ns=$(3) +trace=$(4).vcd > $(4).log 2>&1
+endef
+
+ring-trace: $(BENCH_SOURCES) $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) $(RING_TRACE_TOP) scripts/ring_waits.py
+	rm -rf $(RING_TRACE_DIR)
+	mkdir -p $(RING_TRACE_DIR)
+	@failed=0; \
+	for period in $(RING_TRACE_PERIODS); do for test in $(RING_TRACE_CASES); do \
+	  name=$(RING_TRACE_DIR)/$${test}_$$period; \
+	  $(call ring_trace_run,$(BENCH_SOURCES),$$test,$$period,$$name,$(RING_TRACE_TOP)); \
+	  $(PYTHON) scripts/ring_waits.py --stim tests/cases/$$test.stim.hex --trace $$name.vcd --period $$period \
+	    --log $$name.log > $$name.txt; status=$$?; \
+	  echo "== $$test at $$period ns"; cat $$name.txt; \
+	  if [ $$status -ne 0 ]; then echo "FAIL $$test at $$period ns (exit $$status)"; failed=1; fi; \
+	done; done; \
+	test $$failed -eq 0
+
+RING_TRACE_FAULT = $(RING_TRACE_DIR)/fault
+
+ring-trace-fault: $(BENCH_SOURCES) $(RING_TRACE_TOP) scripts/ring_waits.py
+	rm -rf $(RING_TRACE_FAULT)
+	mkdir -p $(RING_TRACE_FAULT)/tests/cases
+	cp tests/cases/core_reset.*.hex $(RING_TRACE_FAULT)/tests/cases/
+	sed -i 's/^90001838/900015e0/' $(RING_TRACE_FAULT)/tests/cases/core_reset.stim.hex
+	! cmp -s tests/cases/core_reset.stim.hex $(RING_TRACE_FAULT)/tests/cases/core_reset.stim.hex
+	sed 's#^#$(CURDIR)/#' $(BENCH_SOURCES) > $(RING_TRACE_FAULT)/sources.f
+	cd $(RING_TRACE_FAULT) && $(call ring_trace_run,sources.f,core_reset,1.0,core_reset,$(CURDIR)/$(RING_TRACE_TOP)) && grep -q '^BENCH PASS' core_reset.log
+	cd $(RING_TRACE_FAULT) && $(PYTHON) $(CURDIR)/scripts/ring_waits.py --stim tests/cases/core_reset.stim.hex \
+	  --trace core_reset.vcd --period 1.0 --log core_reset.log > core_reset.txt; test $$? -eq 1
+	cat $(RING_TRACE_FAULT)/core_reset.txt
+	grep -q '^FAIL ring wait' $(RING_TRACE_FAULT)/core_reset.txt
+	grep -q '^FAIL sweep reset' $(RING_TRACE_FAULT)/core_reset.txt
+
+.PHONY: bench bench-fault ring-trace ring-trace-fault
