@@ -112,7 +112,7 @@ lef-compare:
 # hold figure by 3 ps.
 MODEL_COMPARE_CASE = tests/cases/model_compare
 
-check-cases: reset-check-fault bench-fault
+check-cases: reset-check-fault bench-fault ring-trace-fault
 	$(MAKE) equivalence-fault EQ_NETLIST=$(PLACED_NETLIST)
 	! $(PYTHON) scripts/check_withdrawn_shape.py tests/cases/withdrawn_shape.v
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.def
@@ -185,8 +185,9 @@ doc-picture: $(LAYOUT_DIR)/pictures/final.png
 	convert $< -resize 640x -colors 64 PNG8:doc/layout$(GRADE_SUFFIX).png
 
 # CONTINUOUS INTEGRATION
-# The 1.0 GHz grade's lock is checked too. Its early sign-off takes nine minutes more and is left out.
-ci: memories bench signoff-function layout-ci signoff-early
+# The ring step traces run core_reset and ring_update at 1.0 ns as well as at 1.111 ns. The 1.0 GHz
+# grade's lock is checked too. Its early sign-off takes nine minutes more and is left out.
+ci: memories bench ring-trace signoff-function layout-ci signoff-early
 	$(MAKE) signoff-lock GRADE=1g
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 	$(MAKE) check-shapes check-slvt reset-check check-cases
