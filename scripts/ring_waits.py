@@ -11,7 +11,9 @@ order, and then judges three things:
   that they make, falls inside the interval in which ord_ready is low;
 - sweep reset: where the ring access after a ring wait is followed directly by a core reset, the
   commit lands while an engine holds the order sent before the access in its F stage, and rst_n
-  falls before that engine's F stage empties.
+  falls before that engine's F stage empties;
+- core resets: rst_n is low for at least 3 ring_clk periods and 8 clk cycles each time (the
+  specification's section Resets).
 
 It prints one line for each with its times in ns and exits 1 if any fails, and 2 if the trace
 and the stimulus can't be paired or a section is missing.
@@ -323,6 +325,22 @@ def main():
                    f"{', '.join(f'{t:.1f}' for t in commits) or 'none'} ns; rpt_ready low {held[0]:.1f} to "
                    f"{held[1]:.1f} ns, {cycles(held[1] - last):.0f} cycles after the last access")
         arm = None
+
+    # core resets: the specification's section Resets asks rst_n to be low for at least 3 ring_clk
+    # periods (and the testbench holds it for at least 8 clk cycles), so that the ring sees each one.
+    falls = edges(changes["rst_n"], 0)
+    rises = edges(changes["rst_n"], 1)
+    lows = []
+    for fall in falls:
+        rise = min((t for t in rises if t > fall), default=None)
+        if rise is None:
+            raise TraceError(f"rst_n falls at {fall:.1f} ns and never rises")
+        lows.append((rise - fall, fall))
+    if lows:
+        shortest, when = min(lows)
+        report(shortest >= 3 * RING_PERIOD_NS and shortest >= 8 * arguments.period,
+               f"core resets: {len(lows)}, the shortest low {shortest:.1f} ns from {when:.1f} ns "
+               f"({shortest / RING_PERIOD_NS:.2f} ring_clk periods, {cycles(shortest):.0f} cycles)")
 
     if arguments.log:
         text = Path(arguments.log).read_text()
