@@ -46,9 +46,10 @@ bench-fault: $(BENCH_SOURCES)
 # The two cases whose waits stand for ring time run at the shortest and the longest clk period of
 # the grades, four-state, with tests/trace/ring_trace.sv as a second top beside the unchanged
 # testbench. scripts/ring_waits.py pairs the traced ring accesses with the stimulus and judges
-# the times; each run's table is left in RING_TRACE_DIR. The bad case puts the 5,600-cycle waits
+# the times; each run's table is left in RING_TRACE_DIR. The bad cases put the 5,600-cycle waits
 # of release 1.1 back into a copy of core_reset, whose run still passes at 1.0 ns while its
-# commit no longer lands in the sweep.
+# commit no longer lands in the sweep, and run core_reset at 0.9 ns, where its 64-cycle resets
+# are shorter than three ring_clk periods.
 RING_TRACE_DIR ?= build/ring_trace
 RING_TRACE_CASES ?= core_reset ring_update
 RING_TRACE_PERIODS ?= 1.0 1.111
@@ -88,5 +89,10 @@ ring-trace-fault: $(BENCH_SOURCES) $(RING_TRACE_TOP) scripts/ring_waits.py
 	cat $(RING_TRACE_FAULT)/core_reset.txt
 	grep -q '^FAIL ring wait' $(RING_TRACE_FAULT)/core_reset.txt
 	grep -q '^FAIL sweep reset' $(RING_TRACE_FAULT)/core_reset.txt
+	$(call ring_trace_run,$(BENCH_SOURCES),core_reset,0.9,$(RING_TRACE_FAULT)/core_reset_0.9,$(RING_TRACE_TOP))
+	$(PYTHON) scripts/ring_waits.py --stim tests/cases/core_reset.stim.hex --trace $(RING_TRACE_FAULT)/core_reset_0.9.vcd \
+	  --period 0.9 --log $(RING_TRACE_FAULT)/core_reset_0.9.log > $(RING_TRACE_FAULT)/core_reset_0.9.txt; test $$? -eq 1
+	cat $(RING_TRACE_FAULT)/core_reset_0.9.txt
+	grep -q '^FAIL core resets' $(RING_TRACE_FAULT)/core_reset_0.9.txt
 
 .PHONY: bench bench-fault ring-trace ring-trace-fault
