@@ -4,7 +4,9 @@
 # passes it. A mutant listed with a proof is one that no port can show, and the proof must pass
 # on the unpatched RTL. A mutant listed as lockstep must match the unpatched RTL at every output
 # in every bench run. A mutant listed as open only has its patch checked.
-MUTANT_DIR ?= build/mutants
+MUTANT_DIR ?= $(GRADE_BUILD)/mutants
+# Runs and lockstep runs take the grade's clk period: 1.111 ns, or 1.0 ns with GRADE=1g.
+MUTANT_PERIOD_NS ?= $(if $(filter 1g,$(GRADE)),1.0,1.111)
 MUTANT_CASES = tests/cases/mutants
 MUTANT_TIMEOUT ?= 60
 MUTANT_BUILD_JOBS ?= 4
@@ -37,11 +39,11 @@ mutant-check:
 	  run) \
 	    if ! ( $(call mutant_bench,$$folder,$$folder/rtl) ); then \
 	      echo "ERROR $$number: bench does not build ($$folder/build.log)"; failed=1; continue; fi; \
-	    timeout $(MUTANT_TIMEOUT) $(MUTANT_DIR)/design/obj/bench $$arguments +period_ns=1.111 > $$folder/design.log 2>&1; \
+	    timeout $(MUTANT_TIMEOUT) $(MUTANT_DIR)/design/obj/bench $$arguments +period_ns=$(MUTANT_PERIOD_NS) > $$folder/design.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$folder/design.log || grep -q '^BENCH FAIL' $$folder/design.log; then \
 	      echo "ERROR $$number: unpatched RTL fails $$arguments (exit $$status, $$folder/design.log)"; failed=1; continue; fi; \
-	    timeout $(MUTANT_TIMEOUT) $$folder/obj/bench $$arguments +period_ns=1.111 > $$folder/mutant.log 2>&1; \
+	    timeout $(MUTANT_TIMEOUT) $$folder/obj/bench $$arguments +period_ns=$(MUTANT_PERIOD_NS) > $$folder/mutant.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$folder/mutant.log; then \
 	      echo "caught $$number by $$arguments: $$(grep -m1 '^BENCH FAIL' $$folder/mutant.log)"; \
@@ -101,7 +103,7 @@ else
 	@runs=0; matched=0; \
 	while read -r arguments; do \
 	  runs=$$((runs + 1)); log=$(LOCKSTEP_DIR)/run$$runs.log; \
-	  timeout $(LOCKSTEP_TIMEOUT) $(LOCKSTEP_DIR)/obj/bench $$arguments +period_ns=1.111 < /dev/null > $$log 2>&1; \
+	  timeout $(LOCKSTEP_TIMEOUT) $(LOCKSTEP_DIR)/obj/bench $$arguments +period_ns=$(MUTANT_PERIOD_NS) < /dev/null > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log \
 	      && grep -q '^LOCKSTEP compared [1-9]' $$log; then \
