@@ -157,3 +157,12 @@ follows the table.
      -
      - M4.S.2 only, in 220 and 211 of 345 windows
      - unchanged
+   * - r15
+     - 0ce6c08; 9b199b4
+     - ring waits of core_reset and ring_update sized for 1.0 ns; traces of both cases at 1.0 and 1.111 ns
+     -
+     -
+     -
+     -
+     -
+     - unchanged
