@@ -301,7 +301,8 @@ S6 comes from the faster grade's first testbench runs at its own period.
      - ``make ring-trace``: both cases at 1.0 and 1.111 ns, with the
        simulator's trace judged by ``scripts/ring_waits.py`` (r15). Its bad
        case, release 1.1's waits in ``core_reset`` at 1.0 ns, is in ``make
-       check-cases``. The testbench runs of both grades' sign-off.
+       check-cases``. The testbench and gate-level runs of both grades'
+       sign-off (r16: all pass, at 1.111 and at 1.0 ns).
 
 The testbench runs named above are these.
 

@@ -400,21 +400,18 @@ band), the 900 MHz estimate scaled with the clock. Its power in the
 testbench's workload at 1.0 ns is 130.2 mW, against 117.7 mW for the 900 MHz
 grade at 1.111 ns. Both are estimates.
 
-One testbench case of the grade stays open. The ``ring_update`` case counts a
-wait for the ring in core cycles sized for 1.111 ns, so at 1.0 ns one of its
-stalled commits outlasts the stall that the case sets up, and the case fails
-on the RTL and on both netlists. The same RTL passes the case at 1.04 ns and
-above. It is a limit of the case, not of the block. The ring's accesses take
-the same time in ns at either clock, so they take more core cycles at
-1.0 GHz than the case allows for.
+The grade's testbench runs at its own period. Release 1.1.1 sized the ring
+waits of two testbench cases for 1.0 ns (design review S6), since the ring's
+accesses take the same time in ns at either clock and so more core cycles at
+1.0 GHz. The testbench, gate-level simulation, coverage and mutants of the
+grade pass at 1.0 ns.
 
 Open items
 ----------
 
 Neither grade is signed off. In the 900 MHz grade the sign-off command passes
 every check but one rule of its DRC deck, M4.S.2 (minimum M4 spacing). The
-1.0 GHz grade has the same DRC item open, and the ``ring_update`` case above
-with the coverage and mutant checks that wait on it. The M4.S.2 markers all lie
+1.0 GHz grade has the same DRC item open, and nothing else. The M4.S.2 markers all lie
 inside the ``fakeram7_128x64`` abstract, in the 24 nm gaps that the macro's
 own LEF draws between its M4 supply bars and its signal pins. We take that as
 a fault of the command or of the macro's abstract, not of the block, and list

@@ -166,3 +166,21 @@ follows the table.
      -
      -
      - unchanged
+   * - r16
+     - bc1925e
+     - release 1.1.1, 900 MHz grade: full sign-off, clean checkout, hand-off views and read-back
+     - +52.5
+     - 0
+     - +9.3
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um, 52,848 cells
+   * - r16
+     - bc1925e
+     - release 1.1.1, 1.0 GHz grade: full sign-off, clean checkout, hand-off views and read-back; bench, gate-level, coverage and mutants pass at 1.0 ns
+     - +37.0
+     - 0
+     - +15.1
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um, 52,155 cells
