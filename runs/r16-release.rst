@@ -195,6 +195,15 @@ pending list holds. In both the command proved general mutant 24 equivalent
 on its own and counted 30 of 30 general mutants caught; the control mutants
 stayed at 18 of 20, with 101 and 105 answered as above.
 
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty home folder passed in a fresh clone of 231dbcf (the
+records of this run) in 17 minutes 12 seconds. It now runs ``make
+ring-trace``, so ``core_reset`` and ``ring_update`` run at 1.0 ns in CI as
+well as at 1.111 ns, and ``make check-cases`` saw the trace check fail on
+both of its bad cases.
+
 Not checked
 -----------
 
