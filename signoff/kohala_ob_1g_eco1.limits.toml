@@ -1,0 +1,102 @@
+# The 1.0 GHz speed grade of kohala_ob: the same block, outline, memories and
+# function as the 900 MHz grade, with the core clock at 1.0 ns.
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.5
+
+[power]
+# The specification's 2 mW a macro (an estimate) at 900 MHz, scaled to 1.0 GHz
+macro_mw.fakeram7_128x64 = 2.22
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# PORT BUDGETS
+# The specification's budgets in ps, as in the 900 MHz grade: the gateway's and
+# the receivers' share of each path doesn't shrink with the block's period.
+[[timing.port]]
+name = ["ord_*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["tob_*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# GOALS
+[[goal]]
+figure = "bench_max_report_latency_cycles"
+max = 7
+
+[[goal]]
+figure = "bench_alternating_orders_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_same_instrument_orders_per_cycle"
+min = 0.5
+
+# OUTLINE
+# The footprint of the 900 MHz grade, so that the chip top's floorplan holds either
+[[goal]]
+figure = "die_area_um2"
+max = 31902
+
+[[goal]]
+figure = "die_width_um"
+min = 223.77
+max = 223.78
+
+[[goal]]
+figure = "die_height_um"
+min = 142.55
+max = 142.57
