@@ -130,15 +130,39 @@ release ``rst_n``. The commit is made after the core reset ends.
 Receiver duties
 ---------------
 
-The top-of-book receiver must return its full credit of 4 after each core
-reset, or the block sends no update again (design review R9). It returns them
-from the cycle in which ``ord_ready`` first rises after ``rst_n`` is released,
-which is the end of the core reset as seen at the ports (design review R16).
-The block counts credits from the cycle before that, the first cycle after its
-reset ends. A credit returned while ``rst_n`` is low or in the first two
-cycles after it rises can fall into the reset and be lost for good. The
-receiver buffers 4 records and returns one credit for each record it consumes.
-Credits beyond 4 are lost.
+The top-of-book receiver must return its full credit after each core reset,
+or the block sends no update again (design review R9). It returns it from the
+cycle in which ``ord_ready`` first rises after ``rst_n`` is released, which is
+the end of the core reset as seen at the ports (design review R16). The block
+counts credits from the cycle before that, the first cycle after its reset
+ends. A credit returned while ``rst_n`` is low or in the first two cycles
+after it rises can fall into the reset and be lost for good. The receiver
+buffers as many records as its full credit and returns one credit for each
+record it consumes. Credits beyond the full credit are lost. The table gives
+these figures by release.
+
+.. list-table:: Receiver figures by release
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Up to release 1.1.1
+     - From release 1.2
+   * - Full credit returned after each core reset
+     - 4
+     - 6
+   * - Records buffered
+     - 4
+     - 6
+   * - Longest return path at one record a cycle
+     - 3 cycles
+     - 5 cycles
+   * - Rate with a return path one cycle longer
+     - 4/5 of a record a cycle
+     - 6/7 of a record a cycle
+
+The return path and the rate rule are given in Kohala-OB specification,
+section Top-of-book updates.
 
 The report receiver may hold ``rpt_ready`` low for any time. The block then
 stops taking orders, and the back-pressure reaches the gateway at

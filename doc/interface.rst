@@ -287,13 +287,24 @@ with a one-cycle pulse on ``tob_credit``, which the core samples on each
      - Rule
    * - Value after core reset
      - 0
-   * - Maximum (``TOB_CREDITS``)
+   * - Maximum (``TOB_CREDITS``), releases up to 1.1.1
      - 4. A pulse at 4 without a send leaves the count at 4, and that credit
+       is lost.
+   * - Maximum (``TOB_CREDITS``), from release 1.2
+     - 6. A pulse at 6 without a send leaves the count at 6, and that credit
        is lost.
    * - Pulse, no send
      - +1
    * - Send, no pulse
      - −1
+
+The core thus sends at most ``TOB_CREDITS`` records without a returned
+credit. It keeps one record a cycle while the return path of each credit is
+at most ``TOB_CREDITS`` − 1 cycles, which is 3 cycles with 4 credits and 5
+cycles with 6. A longer return path of *R* cycles gives ``TOB_CREDITS`` /
+(*R* + 1) records a cycle (4/5 at *R* = 4 with 4 credits, 6/7 at *R* = 6 with
+6). The return path and the rule are given in Kohala-OB specification,
+section Top-of-book updates.
 
 .. list-table:: Top-of-book record (``tob_data``)
    :header-rows: 1

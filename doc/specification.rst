@@ -25,7 +25,11 @@ Units of the design
 -------------------
 
 The RTL is SystemVerilog, one module per file under ``rtl/``. SRAMs, clock
-gates and synchronizers sit behind wrappers.
+gates and synchronizers sit behind wrappers. That RTL is release 1.1.1's and
+is frozen. Release 1.2 is the same RTL with the ECO 1 patch kept in ``eco/``,
+which sets ``TOB_CREDITS`` to 6 (section Top-of-book updates). Release 1.2
+keeps the ports, pins, latency, throughput and record formats of release
+1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -626,14 +630,34 @@ the latest top of each book is always sent. A change in the cycle of a send
 therefore sets the flag again.
 
 The credit counter is cleared by the core reset and counts up by one for each
-cycle in which ``tob_credit`` is high. It saturates at 4 (``TOB_CREDITS``).
-After each core reset the receiver returns its full credit of 4, and the core
-counts a credit from the first cycle after the reset ends. All four pending
-flags are set at reset release, and the four emptied tops are sent once credit
-arrives (design review R9). Each record carries a 16-bit sequence number that
-counts the updates sent since the core reset, starting at 0 and wrapping at
-2^16. The counter's rules, a credit and a send in one cycle included, are
-tabled in Kohala-OB interface, section Top-of-book updates.
+cycle in which ``tob_credit`` is high. It saturates at ``TOB_CREDITS``, which
+is 4 in the releases up to 1.1.1 and 6 from release 1.2. The counter is 3 bits
+wide in both releases, and the larger credit adds no register.
+
+The credit bounds the rate of the stream when the receiver returns credits
+late. A send needs a nonzero count, and a pulse on ``tob_credit`` is counted
+at the edge that ends its cycle. We count the return path *R* from the cycle
+in which a send takes a credit, which is the cycle before the record's
+``tob_valid`` pulse, to the cycle of the pulse that returns that credit. A
+credit taken by a send in cycle *t* and returned in cycle *t* + *R* is spent
+again in cycle *t* + *R* + 1 at the earliest, and each credit then carries
+one record in every *R* + 1 cycles. With a book always pending, *C* credits
+give min(1, *C* / (*R* + 1)) records a cycle. The stream therefore keeps one
+record a cycle only while *R* is at most *C* − 1 cycles.
+
+* With 4 credits (up to release 1.1.1) the stream keeps one record a cycle
+  up to *R* = 3, and at *R* = 4 it slows to 4/5 of a record a cycle.
+* With 6 credits (from release 1.2) the stream keeps one record a cycle up to
+  *R* = 5, and at *R* = 6 it slows to 6/7 of a record a cycle.
+
+After each core reset the receiver returns its full credit of
+``TOB_CREDITS``, and the core counts a credit from the first cycle after the
+reset ends. All four pending flags are set at reset release, and the four
+emptied tops are sent once credit arrives (design review R9). Each record
+carries a 16-bit sequence number that counts the updates sent since the core
+reset, starting at 0 and wrapping at 2^16. The counter's rules, a credit and
+a send in one cycle included, are tabled in Kohala-OB interface, section
+Top-of-book updates.
 
 Configuration ring and commit
 -----------------------------
