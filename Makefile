@@ -28,21 +28,45 @@ else
 $(error GRADE is 900m or 1g, not $(GRADE))
 endif
 $(shell mkdir -p $(GRADE_BUILD))
-SIGNOFF_NAME = kohala_ob$(GRADE_SUFFIX)
+
+# RELEASE 1.2
+# ECO=eco1 builds release 1.2 of the grade from release 1.1.1's final database. The patch in eco/
+# goes onto a copy of the RTL, model, testbench and cases in the grade's ECO folder, the copy is
+# synthesized for the comparison and the proofs, and one scripted stage changes the final database.
+# Without ECO, make builds release 1.1.1.
+ECO ?=
+ifeq ($(ECO),)
+ECO_SUFFIX =
+VARIANT_BUILD = $(GRADE_BUILD)
+else ifeq ($(ECO),eco1)
+ECO_SUFFIX = _eco1
+VARIANT_BUILD = $(GRADE_BUILD)/eco1
+else
+$(error ECO is empty or eco1, not $(ECO))
+endif
+$(shell mkdir -p $(VARIANT_BUILD))
+ECO_SOURCE = $(VARIANT_BUILD)/source
+RELEASED_LAYOUT_DIR = $(GRADE_BUILD)/layout
+
+SIGNOFF_NAME = kohala_ob$(GRADE_SUFFIX)$(ECO_SUFFIX)
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT = build/signoff
-SYNTH_DIR = $(GRADE_BUILD)/synth
+DESIGN_FILE = design$(GRADE_SUFFIX)$(ECO_SUFFIX).json
+SYNTH_DESIGN = $(if $(ECO),$(DESIGN_FILE),design.json)
+SYNTH_DIR = $(VARIANT_BUILD)/synth
 SYNTH_SDC = constraints/func$(GRADE_SUFFIX).sdc
 SDC_FILES = constraints/common.sdc constraints/ports.sdc $(SYNTH_SDC)
 LAYOUT_GRADE = $(GRADE)
-LAYOUT_DIR = $(GRADE_BUILD)/layout
-LAYOUT_NETLIST = $(SYNTH_DIR)/kohala_ob.v
+LAYOUT_DIR = $(VARIANT_BUILD)/layout
+LAYOUT_NETLIST = $(GRADE_BUILD)/synth/kohala_ob.v
 LAYOUT_SDC = constraints/flow$(GRADE_SUFFIX).sdc
 LAYOUT_CONSTRAINTS = $(sort $(LAYOUT_SDC) $(SDC_FILES) constraints/shift.sdc)
-HANDOFF_DIR = $(GRADE_BUILD)/handoff
-SCAN_CHECK_DIR = $(GRADE_BUILD)/scan_check
-BENCH_DESIGN = design$(GRADE_SUFFIX).json
-BENCH_DIR = $(GRADE_BUILD)/bench
+HANDOFF_DIR = $(VARIANT_BUILD)/handoff
+SCAN_CHECK_DIR = $(VARIANT_BUILD)/scan_check
+SCAN_CHAIN_DIR = $(RELEASED_LAYOUT_DIR)/scan
+RESET_DIR = $(VARIANT_BUILD)/reset_check
+BENCH_DESIGN = $(DESIGN_FILE)
+BENCH_DIR = $(VARIANT_BUILD)/bench
 
 include $(wildcard tools/*.mk)
 include mk/scan.mk
@@ -62,6 +86,36 @@ memories: $(MEMORY_LIST)
 
 $(MEMORY_LIST): scripts/memory_list.py
 	$(PYTHON) scripts/memory_list.py --out $@
+
+# ECO SOURCES
+# The patch goes onto a copy of the released sources, and the patched generator writes every case
+# again from the patched model. Cases that the change leaves alone come out as committed.
+ECO_PATCH = eco/$(ECO).patch
+ECO_APPLIED = $(ECO_SOURCE)/applied
+ECO_INPUTS = $(ECO_PATCH) tests/gen_cases.py $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/*.hex)
+
+$(ECO_APPLIED): $(ECO_INPUTS)
+	test -n "$(ECO)"
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests/cases
+	cp -r rtl tb model $(ECO_SOURCE)/
+	cp tests/gen_cases.py $(ECO_SOURCE)/tests/
+	cp tests/cases/*.hex $(ECO_SOURCE)/tests/cases/
+	patch -s -p1 -d $(ECO_SOURCE) -i $(CURDIR)/$(ECO_PATCH)
+	$(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --out $(ECO_SOURCE)/tests/cases > $(ECO_SOURCE)/gen_cases.log
+	touch $@
+
+eco-source: $(ECO_APPLIED)
+
+ifneq ($(ECO),)
+$(filter $(ECO_SOURCE)/%,$(RTL_FILES) $(BENCH_FILES)): $(ECO_APPLIED) ;
+
+# The released database comes from the grade's own flow, run without ECO.
+$(RELEASED_LAYOUT_DIR)/final.odb: FORCE
+	$(MAKE) --no-print-directory layout-final ECO=
+
+$(RELEASED_LAYOUT_DIR)/final/kohala_ob.v $(RELEASED_LAYOUT_DIR)/final.def: $(RELEASED_LAYOUT_DIR)/final.odb ;
+endif
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -83,7 +137,7 @@ check-macro-spacing:
 # the macro-gap stand-in and counts the windows that the draws covered together. It runs outside
 # make signoff and CI.
 DRC_SEEDS ?= 1 2 3 4
-DRC_REVIEW_DIR = $(GRADE_BUILD)/drc_review
+DRC_REVIEW_DIR = $(VARIANT_BUILD)/drc_review
 
 drc-review: layout
 	mkdir -p $(DRC_REVIEW_DIR)
@@ -111,6 +165,9 @@ lef-compare:
 # make handoff-readback on the 900 MHz grade's layout of run r10, and its bad case moves one
 # hold figure by 3 ps.
 MODEL_COMPARE_CASE = tests/cases/model_compare
+# The comparison's report was cut from make eco-compare ECO=eco1 on the 900 MHz grade in run r17,
+# and its bad case expects another register to differ.
+ECO_COMPARE_CASE = tests/cases/eco_compare
 
 check-cases: reset-check-fault bench-fault ring-trace-fault
 	$(MAKE) equivalence-fault EQ_NETLIST=$(PLACED_NETLIST)
@@ -132,6 +189,8 @@ check-cases: reset-check-fault bench-fault ring-trace-fault
 	  $(RELEASE_LEF) > build/lef_moved_pin.lef
 	! $(PYTHON) scripts/compare_lef.py $(RELEASE_LEF) build/lef_moved_pin.lef
 	$(PYTHON) scripts/handoff_model_compare.py $(MODEL_COMPARE_CASE)/block_slow.tsv $(MODEL_COMPARE_CASE)/model_slow.tsv > /dev/null
+	$(PYTHON) scripts/eco_compare.py $(ECO_COMPARE_CASE)/report.json --differs 'u_tob.credits[0]' > /dev/null
+	! $(PYTHON) scripts/eco_compare.py $(ECO_COMPARE_CASE)/report.json --differs 'u_tob.credits[1]'
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$3 == "orders" && $$4 == "hold" { $$5 = sprintf("%.2f", $$5 + 3) } 1' \
 	  $(MODEL_COMPARE_CASE)/model_slow.tsv > build/model_shifted_slow.tsv
 	! $(PYTHON) scripts/handoff_model_compare.py $(MODEL_COMPARE_CASE)/block_slow.tsv build/model_shifted_slow.tsv
@@ -146,10 +205,48 @@ signoff-lock:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early$(GRADE_SUFFIX)
 
-signoff: layout
+# One configuration, chosen by GRADE and ECO. An ECO configuration also repeats the comparison of
+# the released and the patched RTL.
+signoff-config: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; \
 	  $(MAKE) check-shapes reset-check scan-check check-macro-spacing && \
-	  $(MAKE) check-slvt PLACED_DEF=$(FINAL_DEF) && exit $$status
+	  $(MAKE) check-slvt PLACED_DEF=$(FINAL_DEF) && \
+	  $(if $(ECO),$(MAKE) eco-compare eco-cases &&) exit $$status
+
+# Every configuration: each grade's release 1.1.1 and then its release 1.2, the two grades side by
+# side, and then the check that the frozen flow still gives release 1.1.1's final DEFs.
+signoff:
+	$(MAKE) -j2 signoff-grade-900m signoff-grade-1g
+	$(MAKE) released-check
+
+signoff-grade-%:
+	$(MAKE) --no-print-directory signoff-config GRADE=$* ECO=; released=$$?; \
+	  $(MAKE) --no-print-directory signoff-config GRADE=$* ECO=eco1; changed=$$?; \
+	  test $$released -eq 0 && test $$changed -eq 0
+
+# ECO BAD CASES
+# The edit must refuse a target netlist that agrees with the released one, and the splice a scratch
+# DEF whose changed nets carry no wiring.
+eco-cases: $(LAYOUT_DIR)/final.odb
+	test -n "$(ECO)"
+	! $(PYTHON) scripts/eco_edit.py --released $(RELEASED_LAYOUT_DIR)/final/kohala_ob.v --target $(RELEASED_SYNTH_NETLIST) \
+	  --registers '$(ECO_REGISTERS)' --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --masters $(ECO_MASTERS) \
+	  --out $(ECO_EDIT_DIR)/case_edit.tsv --report $(ECO_EDIT_DIR)/case_report.txt 2> $(ECO_EDIT_DIR)/case_edit.log
+	grep -q 'agree on every changed register' $(ECO_EDIT_DIR)/case_edit.log
+	! $(PYTHON) scripts/eco_splice.py --patched $(ECO_EDIT_DIR)/patched.def --rerouted $(ECO_EDIT_DIR)/patched.def \
+	  --nets $(ECO_EDIT_DIR)/changed_nets.txt --out $(ECO_EDIT_DIR)/case_spliced.def 2> $(ECO_EDIT_DIR)/case_splice.log
+	grep -q 'has no wiring in the rerouted DEF' $(ECO_EDIT_DIR)/case_splice.log
+
+# RELEASE 1.1.1
+# The digests of both grades' final DEFs come from run r16, which built release 1.1.1 from a clean
+# checkout. The bad case holds the same digests against the release 1.2 DEFs, which must differ.
+RELEASED_DIGESTS = handoff/release-1.1.1/final_def.sha256
+
+released-check:
+	sha256sum --check $(RELEASED_DIGESTS)
+	test -f build/eco1/layout/final.def && test -f build/1g/eco1/layout/final.def
+	sed 's#/layout/final.def$$#/eco1/layout/final.def#' $(RELEASED_DIGESTS) > build/released_digests_case.sha256
+	! sha256sum --check --status build/released_digests_case.sha256
 
 # RUN RECORD
 # The worst paths come from the last full sign-off of the grade. The fixture is cut from a sign-off
@@ -157,7 +254,7 @@ signoff: layout
 # is the fixture without the slack lines of its setup report.
 WORST_PATHS_RUN = $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 WORST_PATHS_FIXTURE = tests/cases/worst_paths
-WORST_PATHS_CASE = $(GRADE_BUILD)/worst_paths_case
+WORST_PATHS_CASE = $(VARIANT_BUILD)/worst_paths_case
 
 worst-paths-fixture:
 	rm -rf $(WORST_PATHS_FIXTURE)/timing
@@ -174,10 +271,10 @@ worst-paths-fixture:
 	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_FIXTURE) > /dev/null
 
 worst-paths:
-	rm -f $(GRADE_BUILD)/worst_paths.txt
-	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_RUN) > $(GRADE_BUILD)/worst_paths.tmp
-	mv $(GRADE_BUILD)/worst_paths.tmp $(GRADE_BUILD)/worst_paths.txt
-	cat $(GRADE_BUILD)/worst_paths.txt
+	rm -f $(VARIANT_BUILD)/worst_paths.txt
+	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_RUN) > $(VARIANT_BUILD)/worst_paths.tmp
+	mv $(VARIANT_BUILD)/worst_paths.tmp $(VARIANT_BUILD)/worst_paths.txt
+	cat $(VARIANT_BUILD)/worst_paths.txt
 
 # README PICTURE
 # The committed picture is the routed layout's signal view, scaled down.
@@ -193,4 +290,4 @@ ci: memories bench ring-trace signoff-function layout-ci signoff-early
 	$(MAKE) check-shapes check-slvt reset-check check-cases
 	$(MAKE) scan-check SCAN_NETLISTS=$(PLACED_NETLIST)
 
-.PHONY: doc-picture memories synth check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-lock signoff-early signoff worst-paths worst-paths-fixture ci
+.PHONY: doc-picture memories eco-source synth check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-lock signoff-early signoff-config signoff eco-cases released-check worst-paths worst-paths-fixture ci

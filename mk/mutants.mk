@@ -4,7 +4,7 @@
 # passes it. A mutant listed with a proof is one that no port can show, and the proof must pass
 # on the unpatched RTL. A mutant listed as lockstep must match the unpatched RTL at every output
 # in every bench run. A mutant listed as open only has its patch checked.
-MUTANT_DIR ?= $(GRADE_BUILD)/mutants
+MUTANT_DIR ?= $(VARIANT_BUILD)/mutants
 # Runs and lockstep runs take the grade's clk period: 1.111 ns, or 1.0 ns with GRADE=1g.
 MUTANT_PERIOD_NS ?= $(if $(filter 1g,$(GRADE)),1.0,1.111)
 MUTANT_CASES = tests/cases/mutants
