@@ -59,6 +59,7 @@ $(LAYOUT_DIR)/$(1).odb: $(call layout_stamp,flow/$(2).tcl $(LAYOUT_SETTINGS) $(L
 layout-$(1): $(LAYOUT_DIR)/$(1).odb
 endef
 
+ifeq ($(ECO),)
 $(eval $(call layout_stage,floorplan,floorplan,$(LAYOUT_NETLIST) $(MEMORY_LIST) flow/kohala_ob.pins))
 $(eval $(call layout_stage,pdn,pdn,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(LAYOUT_DIR)/pdn.odb))
@@ -69,6 +70,59 @@ $(eval $(call layout_stage,cts,cts,$(LAYOUT_DIR)/detail_place.odb))
 $(eval $(call layout_stage,route,route,$(LAYOUT_DIR)/cts.odb))
 $(eval $(call layout_stage,eco,eco,$(LAYOUT_DIR)/route.odb))
 $(eval $(call layout_stage,final,finish,$(LAYOUT_DIR)/eco.odb))
+else
+# FUNCTIONAL ECO
+# The grade's released final database is changed in place of the stages above. The edit comes from
+# the released netlist and the one synthesized from the patched RTL, the patch stage makes it and
+# fills the gaps, the changed nets alone are routed in a scratch copy, and their wiring is spliced
+# into the patched DEF. The new cell may take the masters that the layout's repair may use.
+ECO_EDIT_DIR = $(LAYOUT_DIR)/eco
+ECO_MASTERS ?= INVx1_ASAP7_75t_R,NAND2x1_ASAP7_75t_R,NOR2x1_ASAP7_75t_R,AND2x2_ASAP7_75t_R,OR2x2_ASAP7_75t_R
+ECO_REGISTERS ?= u_tob.credits[
+ECO_ENV = $(LAYOUT_ENV) ECO_DIR=$(abspath $(ECO_EDIT_DIR)) ECO_START=$(abspath $(RELEASED_LAYOUT_DIR))/final.odb \
+	ECO_EDIT=$(abspath $(ECO_EDIT_DIR))/edit.tsv
+
+$(ECO_EDIT_DIR)/edit.tsv: $(call layout_stamp,scripts/eco_edit.py $(RELEASED_LAYOUT_DIR)/final/kohala_ob.v $(SYNTH_NETLIST))
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco_edit.py --released $(RELEASED_LAYOUT_DIR)/final/kohala_ob.v --target $(SYNTH_NETLIST) \
+	  --registers '$(ECO_REGISTERS)' --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --masters $(ECO_MASTERS) \
+	  --prefix $(ECO)_credit_limit --out $@.new --report $(ECO_EDIT_DIR)/edit_report.txt
+	mv $@.new $@
+
+$(ECO_EDIT_DIR)/patched.def: $(call layout_stamp,flow/functional_eco.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS) \
+	$(RELEASED_LAYOUT_DIR)/final.odb $(ECO_EDIT_DIR)/edit.tsv)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(ECO_ENV) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/eco_patch.log flow/functional_eco.tcl > /dev/null || \
+	  { tail -20 $(LAYOUT_DIR)/logs/eco_patch.log; exit 1; }
+	grep '^ECO:' $(LAYOUT_DIR)/logs/eco_patch.log
+
+$(ECO_EDIT_DIR)/rerouted.def: $(call layout_stamp,flow/functional_eco_route.tcl $(LAYOUT_SETTINGS) $(ECO_EDIT_DIR)/patched.def)
+	$(ECO_ENV) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/eco_route.log flow/functional_eco_route.tcl > /dev/null || \
+	  { tail -20 $(LAYOUT_DIR)/logs/eco_route.log; exit 1; }
+	grep -E '^ECO:|Number of violations' $(LAYOUT_DIR)/logs/eco_route.log | tail -2
+
+$(ECO_EDIT_DIR)/spliced.def: $(call layout_stamp,scripts/eco_splice.py $(ECO_EDIT_DIR)/patched.def $(ECO_EDIT_DIR)/rerouted.def)
+	$(PYTHON_EXE) scripts/eco_splice.py --patched $(ECO_EDIT_DIR)/patched.def --rerouted $(ECO_EDIT_DIR)/rerouted.def \
+	  --nets $(ECO_EDIT_DIR)/changed_nets.txt --out $@
+
+$(LAYOUT_DIR)/final.odb: $(call layout_stamp,flow/functional_eco_finish.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS) $(ECO_EDIT_DIR)/spliced.def)
+	$(ECO_ENV) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/final.log flow/functional_eco_finish.tcl > /dev/null || \
+	  { tail -20 $(LAYOUT_DIR)/logs/final.log; exit 1; }
+
+.PHONY: layout-final
+layout-final: $(LAYOUT_DIR)/final.odb
+
+# The picture around the new cells, with the marks that the finish stage lists
+$(LAYOUT_DIR)/pictures/eco_marked.png: $(LAYOUT_DIR)/final.odb flow/eco_picture.tcl scripts/mark_picture.py
+	@mkdir -p $(LAYOUT_DIR)/runtime
+	chmod 700 $(LAYOUT_DIR)/runtime
+	$(ECO_ENV) $(LAYOUT_PICTURE) flow/eco_picture.tcl > $(LAYOUT_DIR)/logs/picture_eco.log
+	$(PYTHON_EXE) scripts/mark_picture.py $(LAYOUT_DIR)/pictures/eco.png $(ECO_EDIT_DIR)/marks.tsv \
+	  $(LAYOUT_DIR)/pictures/eco_area.tsv --out $@
+
+.PHONY: layout-picture-eco
+layout-picture-eco: $(LAYOUT_DIR)/pictures/eco_marked.png
+endif
 
 # TIMING MODELS
 # One session a corner.
@@ -110,7 +164,7 @@ layout-check-placed: $(LAYOUT_DIR)/scan_stitch.def
 	$(PYTHON_EXE) scripts/check_floorplan.py $(LAYOUT_DIR)/scan_stitch.def
 
 layout-check-final: $(LAYOUT_DIR)/final.def
-	$(PYTHON_EXE) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --routed
+	$(PYTHON_EXE) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --routed $(if $(ECO),--chains $(RELEASED_LAYOUT_DIR)/scan/chains.txt)
 
 # Clock arrivals at the port registers, one session a corner.
 layout-clock-report-%: $(LAYOUT_DIR)/%.odb
@@ -129,6 +183,7 @@ layout-ci: $(LAYOUT_DIR)/scan_stitch.odb layout-check-placed
 layout-models: $(LAYOUT_MODELS)
 layout-gds: $(LAYOUT_DIR)/final.gds
 layout-port-timing: $(LAYOUT_DIR)/reports/port_timing.txt
-layout: layout-final layout-models layout-gds layout-port-timing layout-check-final layout-clock-report-final layout-picture-final
+layout: layout-final layout-models layout-gds layout-port-timing layout-check-final layout-clock-report-final layout-picture-final \
+	$(if $(ECO),layout-picture-eco)
 
 endif

@@ -1,7 +1,8 @@
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/kohala_ob.v
 SYNTH_SOURCES = $(SYNTH_DIR)/sources.f
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SYNTH_DESIGN ?= design.json
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SYNTH_DESIGN)"))["files"]))' 2>/dev/null)
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VT ?= RVT LVT
 SYNTH_SDC ?= constraints/func.sdc
@@ -15,8 +16,8 @@ MACRO_LIB = $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
 LEVELS_SWEEP = 16 24 32
 
 # SYNTHESIS
-$(SYNTH_SOURCES): design.json $(RTL_FILES) scripts/design_files.py
-	$(PYTHON) scripts/design_files.py --out $@
+$(SYNTH_SOURCES): $(SYNTH_DESIGN) $(RTL_FILES) scripts/design_files.py
+	$(PYTHON) scripts/design_files.py --design $(SYNTH_DESIGN) --out $@
 
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SOURCES) $(MEMORY_LIST) $(SDC_FILES)
 	rm -rf $@ $(SYNTH_DIR)/stages
@@ -41,7 +42,7 @@ synth-levels:
 # (EQ_NETLIST) against the synthesized one register by register, so the two proofs chain to the RTL.
 # The checker refuses paths through the build link and inputs beside its job, so each job runs in the real
 # folder with its inputs one level down. Scan outputs come off both sides, and scan_en is held at 0.
-EQ_ROOT ?= $(realpath build)/eqcheck$(GRADE_SUFFIX)
+EQ_ROOT ?= $(realpath build)/eqcheck$(GRADE_SUFFIX)$(ECO_SUFFIX)
 EQ_LIBS = [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(MACRO_LIB),'$(lib)'))]
 EQ_REF_OPTIONS = $(if $(LEVELS),-G LEVELS=$(LEVELS))
 EQ_NETLIST ?=
@@ -108,8 +109,37 @@ equivalence-fault: $(EQ_NETLIST)
 	! $(MAKE) --no-print-directory equivalence-layout EQ_NETLIST=$(EQ_BROKEN) EQ_NAME=broken
 	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQ_ROOT)/broken/run.log
 
+# RTL COMPARISON
+# The released and the patched RTL are compared through their synthesized netlists, which keep the
+# RTL's register names: equivalence-rtl proves the patched netlist equal to the patched RTL, CI and
+# the released sign-off prove the released one equal to the released RTL, and the two netlists are
+# then compared register by register. That proof must fail, and scripts/eco_compare.py holds its
+# list of differing points to ECO_DIFFERS. A proof of a reference against a reference is refused
+# by the checker, and one of the patched reference against the released netlist, with registers
+# matched freely, found no answer in 8 minutes.
+ECO_DIFFERS ?= u_tob.credits[0]
+ECO_COMPARE_DIR = $(EQ_ROOT)/compare
+RELEASED_SYNTH_NETLIST = $(GRADE_BUILD)/synth/kohala_ob.v
+
+eco-compare: $(SYNTH_NETLIST) $(RELEASED_SYNTH_NETLIST) scripts/eco_compare.py
+	test -n "$(ECO)"
+	$(MAKE) --no-print-directory equivalence-rtl
+	rm -rf $(ECO_COMPARE_DIR)
+	mkdir -p $(ECO_COMPARE_DIR)/in
+	$(PYTHON) scripts/drop_ports.py $(RELEASED_SYNTH_NETLIST) $(ECO_COMPARE_DIR)/in/released.v --top kohala_ob --port scan_out
+	$(PYTHON) scripts/drop_ports.py $(SYNTH_NETLIST) $(ECO_COMPARE_DIR)/in/patched.v --top kohala_ob --port scan_out
+	{ echo "input_paths:"; \
+	  echo "  - ['in/released.v']"; \
+	  echo "  - ['in/patched.v']"; \
+	  echo "registers: paired"; \
+	  echo "$$eq_common"; } > $(ECO_COMPARE_DIR)/job.yaml
+	cd $(ECO_COMPARE_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
+	  echo "eqcheck: $(RELEASED_SYNTH_NETLIST) against $(SYNTH_NETLIST), exit $$status"
+	$(PYTHON) scripts/eco_compare.py $(ECO_COMPARE_DIR)/report.json --differs '$(ECO_DIFFERS)' > $(ECO_COMPARE_DIR)/summary.txt; \
+	  status=$$?; cat $(ECO_COMPARE_DIR)/summary.txt; exit $$status
+
 # FOUR-STATE RESET
-RESET_DIR = build/reset_check
+RESET_DIR ?= build/reset_check
 RESET_SOURCES ?= $(SYNTH_SOURCES)
 RESET_LOG ?= $(RESET_DIR)/reset_x.log
 RESET_MODELS = tb/models/fakeram7_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
@@ -133,4 +163,4 @@ reset-check-fault: $(SYNTH_SOURCES)
 	! $(MAKE) --no-print-directory reset-check RESET_SOURCES=$(RESET_BROKEN)/sources.f RESET_LOG=$(RESET_BROKEN)/reset_x.log
 	grep -q 'unknown control outputs in [1-9]' $(RESET_BROKEN)/reset_x.log
 
-.PHONY: synth-levels equivalence-rtl equivalence-layout equivalence equivalence-fault reset-check reset-check-fault
+.PHONY: eco-compare synth-levels equivalence-rtl equivalence-layout equivalence equivalence-fault reset-check reset-check-fault
