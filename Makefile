@@ -92,14 +92,14 @@ $(MEMORY_LIST): scripts/memory_list.py
 # again from the patched model. Cases that the change leaves alone come out as committed.
 ECO_PATCH = eco/$(ECO).patch
 ECO_APPLIED = $(ECO_SOURCE)/applied
-ECO_INPUTS = $(ECO_PATCH) tests/gen_cases.py $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/*.hex)
+ECO_INPUTS = $(ECO_PATCH) tests/gen_cases.py tests/test_model.py $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/*.hex)
 
 $(ECO_APPLIED): $(ECO_INPUTS)
 	test -n "$(ECO)"
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)/tests/cases
 	cp -r rtl tb model $(ECO_SOURCE)/
-	cp tests/gen_cases.py $(ECO_SOURCE)/tests/
+	cp tests/gen_cases.py tests/test_model.py $(ECO_SOURCE)/tests/
 	cp tests/cases/*.hex $(ECO_SOURCE)/tests/cases/
 	patch -s -p1 -d $(ECO_SOURCE) -i $(CURDIR)/$(ECO_PATCH)
 	$(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --out $(ECO_SOURCE)/tests/cases > $(ECO_SOURCE)/gen_cases.log
@@ -199,6 +199,11 @@ check-cases: reset-check-fault bench-fault ring-trace-fault
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function$(GRADE_SUFFIX)
 
+# The lock, the design file and the testbench of one configuration, for CI. An ECO configuration
+# needs its patched copy first.
+signoff-bench: $(if $(ECO),$(ECO_APPLIED))
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench$(GRADE_SUFFIX)$(ECO_SUFFIX)
+
 signoff-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(SIGNOFF_OUT)/lock$(GRADE_SUFFIX)
 
@@ -283,11 +288,14 @@ doc-picture: $(LAYOUT_DIR)/pictures/final.png
 
 # CONTINUOUS INTEGRATION
 # The ring step traces run core_reset and ring_update at 1.0 ns as well as at 1.111 ns. The 1.0 GHz
-# grade's lock is checked too. Its early sign-off takes nine minutes more and is left out.
+# grade's lock is checked too. Its early sign-off takes nine minutes more and is left out. Release
+# 1.2's two configurations get their lock, design and testbench checks, on the patched copy.
 ci: memories bench ring-trace signoff-function layout-ci signoff-early
 	$(MAKE) signoff-lock GRADE=1g
+	$(MAKE) signoff-bench ECO=eco1
+	$(MAKE) signoff-bench ECO=eco1 GRADE=1g
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 	$(MAKE) check-shapes check-slvt reset-check check-cases
 	$(MAKE) scan-check SCAN_NETLISTS=$(PLACED_NETLIST)
 
-.PHONY: doc-picture memories eco-source synth check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-lock signoff-early signoff-config signoff eco-cases released-check worst-paths worst-paths-fixture ci
+.PHONY: doc-picture memories eco-source synth check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-bench signoff-lock signoff-early signoff-config signoff eco-cases released-check worst-paths worst-paths-fixture ci
