@@ -95,4 +95,43 @@ ring-trace-fault: $(BENCH_SOURCES) $(RING_TRACE_TOP) scripts/ring_waits.py
 	cat $(RING_TRACE_FAULT)/core_reset_0.9.txt
 	grep -q '^FAIL core resets' $(RING_TRACE_FAULT)/core_reset_0.9.txt
 
-.PHONY: bench bench-fault ring-trace ring-trace-fault
+# RELEASED DESIGN ON THE PATCHED TESTBENCH
+# With ECO set, the patched testbench runs ECO_FAIL_CASE, with its plusargs from the grade's ECO
+# design file, on the released RTL, the released final netlist and the patched final netlist, each
+# four-state in the simulator. The netlists run from X with models of the kit's cells that
+# scripts/cell_models.py writes from the typical Liberty. Both released runs must stop with the
+# six-in-flight message, and the patched netlist must pass.
+ECO_FAIL_CASE ?= core_reset
+ECO_FAIL_MESSAGE ?= only 4 records left with 6 credits held and 0 returned since, expected 6
+ECO_FAIL_DIR = $(VARIANT_BUILD)/released_fail
+
+define eco_fail_run
+timeout $(BENCH_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(BENCH_THREADS) -f $(ECO_FAIL_DIR)/$(1).f \
+  --top kohala_ob_tb $$arguments > $(ECO_FAIL_DIR)/$(1).log 2>&1; echo $$? > $(ECO_FAIL_DIR)/$(1).status
+endef
+
+eco-released-fail: $(BENCH_SOURCES) $(RELEASED_LAYOUT_DIR)/final/kohala_ob.v $(LAYOUT_DIR)/final/kohala_ob.v scripts/cell_models.py
+	test -n "$(ECO)"
+	rm -rf $(ECO_FAIL_DIR)
+	mkdir -p $(ECO_FAIL_DIR)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(ECO_FAIL_DIR)/rtl_released.f
+	printf '%s\n' $(BENCH_MODELS) $(BENCH_FILES) >> $(ECO_FAIL_DIR)/rtl_released.f
+	for side in released patched; do \
+	  netlist=$$(test $$side = released && echo $(RELEASED_LAYOUT_DIR) || echo $(LAYOUT_DIR))/final/kohala_ob.v; \
+	  $(PYTHON) scripts/cell_models.py $$netlist $(addprefix --model ,$(BENCH_MODELS)) --out $(ECO_FAIL_DIR)/cells_$$side.v || exit 1; \
+	  printf '%s\n' $(ECO_FAIL_DIR)/cells_$$side.v $$netlist $(BENCH_MODELS) $(BENCH_FILES) > $(ECO_FAIL_DIR)/gate_$$side.f; \
+	done
+	arguments="$$($(PYTHON) -c 'import json, sys; print(next(a for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[1]))' $(ECO_FAIL_CASE))"; \
+	  echo "runs: $$arguments"; \
+	  $(call eco_fail_run,rtl_released) & $(call eco_fail_run,gate_released) & $(call eco_fail_run,gate_patched) & wait
+	@failed=0; \
+	for run in rtl_released gate_released gate_patched; do \
+	  status=$$(cat $(ECO_FAIL_DIR)/$$run.status); echo "$$run: exit $$status, $$(grep -m1 -E '^BENCH (PASS|FAIL)' $(ECO_FAIL_DIR)/$$run.log)"; \
+	  case $$run in \
+	  *released) test $$status -eq 1 && grep -q '^BENCH FAIL step [0-9]*: $(ECO_FAIL_MESSAGE)$$' $(ECO_FAIL_DIR)/$$run.log || failed=1 ;; \
+	  *) test $$status -eq 0 && grep -q '^BENCH PASS' $(ECO_FAIL_DIR)/$$run.log || failed=1 ;; \
+	  esac; \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: bench bench-fault ring-trace ring-trace-fault eco-released-fail
