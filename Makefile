@@ -47,6 +47,8 @@ endif
 $(shell mkdir -p $(VARIANT_BUILD))
 ECO_SOURCE = $(VARIANT_BUILD)/source
 RELEASED_LAYOUT_DIR = $(GRADE_BUILD)/layout
+MUTANT_RTL = $(if $(ECO),$(ECO_SOURCE)/rtl,rtl)
+MUTANT_DESIGN = $(if $(ECO),$(DESIGN_FILE),design.json)
 
 SIGNOFF_NAME = kohala_ob$(GRADE_SUFFIX)$(ECO_SUFFIX)
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
@@ -158,8 +160,11 @@ check-slvt:
 # pins, because the chip top places both grades in the same slot.
 RELEASE_LEF = handoff/release-1.0/kohala_ob.lef
 
+# A release 1.2 abstract must also equal release 1.1.1's of its grade, as make handoff builds it
+# without ECO in the same checkout.
 lef-compare:
 	$(PYTHON) scripts/compare_lef.py $(RELEASE_LEF) $(HANDOFF_DIR)/kohala_ob.lef
+	$(if $(ECO),$(PYTHON) scripts/compare_lef.py $(GRADE_BUILD)/handoff/kohala_ob.lef $(HANDOFF_DIR)/kohala_ob.lef)
 
 # Every project check must refuse its bad case. The model read-back's tables were copied from
 # make handoff-readback on the 900 MHz grade's layout of run r10, and its bad case moves one

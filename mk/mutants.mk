@@ -11,6 +11,9 @@ MUTANT_CASES = tests/cases/mutants
 MUTANT_TIMEOUT ?= 60
 MUTANT_BUILD_JOBS ?= 4
 MUTANT_MODELS = $(sort $(wildcard tb/models/*.sv))
+# The RTL and design file under test: the released ones, or the patched copy with ECO set
+MUTANT_RTL ?= rtl
+MUTANT_DESIGN ?= design.json
 
 define bench_build
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module kohala_ob_tb \
@@ -20,21 +23,21 @@ endef
 
 define mutant_bench
 mkdir -p $(1) && \
-$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print("\n".join([sys.argv[1] + f[3:] if f.startswith("rtl/") else f for f in d["files"]] + "$(MUTANT_MODELS)".split() + d["bench"]["files"]))' $(2) > $(1)/sources.f && \
+$(PYTHON) -c 'import json, sys; d = json.load(open("$(MUTANT_DESIGN)")); print("\n".join([sys.argv[1] + f[len("$(MUTANT_RTL)"):] if f.startswith("$(MUTANT_RTL)/") else f for f in d["files"]] + "$(MUTANT_MODELS)".split() + d["bench"]["files"]))' $(2) > $(1)/sources.f && \
 $(call bench_build,$(1))
 endef
 
 mutant-check:
 	rm -rf $(MUTANT_DIR)
 	test -s $(MUTANT_CASES)/list.txt
-	$(call mutant_bench,$(MUTANT_DIR)/design,rtl) || { tail -20 $(MUTANT_DIR)/design/build.log; exit 1; }
+	$(call mutant_bench,$(MUTANT_DIR)/design,$(MUTANT_RTL)) || { tail -20 $(MUTANT_DIR)/design/build.log; exit 1; }
 	@failed=0; \
 	while read -r number kind arguments; do \
 	  folder=$(MUTANT_DIR)/$$number-$$kind; \
-	  mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	  mkdir -p $$folder; cp -r $(MUTANT_RTL) $$folder/rtl; \
 	  if ! (cd $$folder && patch -s -p1 < $(CURDIR)/$(MUTANT_CASES)/$$number.patch); then \
 	    echo "ERROR $$number: patch does not apply"; failed=1; continue; fi; \
-	  if diff -rq rtl $$folder/rtl > /dev/null; then echo "ERROR $$number: patch changes nothing"; failed=1; continue; fi; \
+	  if diff -rq $(MUTANT_RTL) $$folder/rtl > /dev/null; then echo "ERROR $$number: patch changes nothing"; failed=1; continue; fi; \
 	  case $$kind in \
 	  run) \
 	    if ! ( $(call mutant_bench,$$folder,$$folder/rtl) ); then \
@@ -50,7 +53,7 @@ mutant-check:
 	    else \
 	      echo "ERROR $$number: survives $$arguments (exit $$status, $$folder/mutant.log)"; failed=1; fi ;; \
 	  proof) \
-	    if $(MAKE) --no-print-directory proof-$$arguments PROOF_DIR=$$folder/proof > $$folder/proof.log 2>&1; then \
+	    if $(MAKE) --no-print-directory proof-$$arguments PROOF_DIR=$$folder/proof PROOF_RTL=$(MUTANT_RTL) > $$folder/proof.log 2>&1; then \
 	      echo "proved $$number: $$(tail -1 $$folder/proof.log)"; \
 	    else echo "ERROR $$number: proof $$arguments fails ($$folder/proof.log)"; failed=1; fi ;; \
 	  lockstep) \
@@ -86,20 +89,20 @@ ifeq ($(MUTANT),)
 else
 	rm -rf $(LOCKSTEP_DIR)
 	mkdir -p $(LOCKSTEP_DIR)/patched
-	$(PYTHON) tests/lockstep/rename_modules.py rtl $(LOCKSTEP_DIR)/reference reference_ kohala_ob
+	$(PYTHON) tests/lockstep/rename_modules.py $(MUTANT_RTL) $(LOCKSTEP_DIR)/reference reference_ kohala_ob
 
-	cp -r rtl $(LOCKSTEP_DIR)/patched/rtl
+	cp -r $(MUTANT_RTL) $(LOCKSTEP_DIR)/patched/rtl
 	cd $(LOCKSTEP_DIR)/patched && patch -s -p1 < $(CURDIR)/$(MUTANT_CASES)/$(MUTANT).patch
-	! diff -rq rtl $(LOCKSTEP_DIR)/patched/rtl > /dev/null
+	! diff -rq $(MUTANT_RTL) $(LOCKSTEP_DIR)/patched/rtl > /dev/null
 	$(PYTHON) tests/lockstep/rename_modules.py $(LOCKSTEP_DIR)/patched/rtl $(LOCKSTEP_DIR)/mutant mutant_
 
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); rtl = [f[4:] for f in d["files"]]; \
+	$(PYTHON) -c 'import json, sys; d = json.load(open("$(MUTANT_DESIGN)")); rtl = [f[len("$(MUTANT_RTL)/"):] for f in d["files"]]; \
 	  print("\n".join([sys.argv[1] + "/reference/" + f for f in rtl] + [sys.argv[1] + "/mutant/" + f for f in rtl] \
 	    + "$(MUTANT_MODELS) tests/lockstep/kohala_ob_lockstep.sv".split() + d["bench"]["files"]))' \
 	  $(LOCKSTEP_DIR) > $(LOCKSTEP_DIR)/sources.f
 	$(call bench_build,$(LOCKSTEP_DIR)) || { tail -20 $(LOCKSTEP_DIR)/build.log; exit 1; }
 
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(LOCKSTEP_DIR)/runs.txt
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(MUTANT_DESIGN)"))["bench"]["plusargs"]))' > $(LOCKSTEP_DIR)/runs.txt
 	@runs=0; matched=0; \
 	while read -r arguments; do \
 	  runs=$$((runs + 1)); log=$(LOCKSTEP_DIR)/run$$runs.log; \
