@@ -19,6 +19,8 @@ after the first layout. Each was then run as a directed test on the design.
 S1 to S5 come from a reading of the plan for the 1.0 GHz grade against its
 budgets, its limits and its mode changes.
 S6 comes from the faster grade's first testbench runs at its own period.
+E1 to E5 come from a reading of the plan for release 1.2, which raises the
+top-of-book credit to six by an ECO on both grades' released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +130,7 @@ S6 comes from the faster grade's first testbench runs at its own period.
      - After each core reset the receiver returns its full credit, as the
        integration notes require. The core counts a credit from the first
        cycle after reset, and all four pending flags are set at release. The
-       counter saturates at 4.
+       counter saturates at 4, and at 6 from release 1.2.
      - ``core_reset`` (all credits held at the reset, credits returned from
        the first cycle after it, the four empty tops checked).
    * - R10
@@ -209,7 +211,8 @@ S6 comes from the faster grade's first testbench runs at its own period.
        its credit.
      - ``core_reset`` (all four and then only two credits returned from the
        cycle in which ``ord_ready`` rises, each spent, and exactly four
-       outstanding afterwards).
+       outstanding afterwards; in release 1.2 all six and then two, and six
+       outstanding).
    * - R17
      - The host holds ``rst_n`` low, releases ``ring_rst_n``, shifts a frame,
        pulses ``ring_update`` and releases ``rst_n``. The core ignores the
@@ -303,6 +306,74 @@ S6 comes from the faster grade's first testbench runs at its own period.
        case, release 1.1's waits in ``core_reset`` at 1.0 ns, is in ``make
        check-cases``. The testbench and gate-level runs of both grades'
        sign-off (r16: all pass, at 1.111 and at 1.0 ns).
+   * - E1
+     - The receiver takes its credit count for the number of empty tops that
+       it expects after a core reset. With six credits it waits for six empty
+       tops from four books, so a correct six-credit design fails "top after
+       core reset is not empty" or times out, and the R16 step then finds two
+       credits unused. The released netlist fails at the same lines, which
+       proves nothing about the counter.
+     - high
+     - The patched receiver counts the four books' empty tops apart from its
+       six credits. The six-in-flight step first lets the empty tops'
+       credits come back, so that the core holds all six with no book
+       pending. A sequence of four empty tops and two more changes alone
+       cannot tell four credits from six, because the core's count stays at
+       two or below while the credits arrive. Seven tops then change with no
+       credit returned: six records must leave and the seventh only after a
+       pulse.
+     - ``core_reset`` step 923 of the patched cases, and ``make
+       eco-released-fail``: the released RTL and final netlist fail there
+       ("only 4 records left with 6 credits held"), the release 1.2 netlist
+       passes, at 1.111 and 1.0 ns (r17). Testbench and gate-level runs of
+       both release 1.2 sign-offs (r18).
+   * - E2
+     - The final database is filled, so a new gate needs fill removed. A
+       start taken before fill would get all its fill again from the finish
+       stage, which breaks ``base_layers`` even for a metal-only change.
+     - high
+     - The ECO starts from the final, filled database. No reconnection of
+       placed cells gives the new function, so one NAND2 takes the place of
+       one DECAPx2 of its own width beside the counter. Nothing else moves
+       and no gap is left to fill. The ``frozen`` check does not count fill
+       as a start cell, and an exception that names the removed fill cell
+       fails as matching no change, so the configurations name it in their
+       reason instead.
+     - The ``frozen`` check and its goals in both release 1.2 sign-offs: one
+       cell added, none removed, resized or moved (r17, r18).
+   * - E3
+     - A send needs a nonzero count, and a pulse is counted at the edge that
+       ends its cycle, so a credit taken in cycle t and returned in t+R is
+       spent again in t+R+1. Four credits already slow the stream at R = 4,
+       and the plan's "up to 4" was one cycle off.
+     - medium
+     - The specification derives the rate min(1, C/(R+1)): full rate up to
+       R = C-1, 5 cycles with six credits.
+     - ``backpressure``: at R = 5, counted from the send, every cycle of a
+       200-cycle window carries a record at 1.111 and 1.0 ns. At R = 6 the
+       window fails at its 7th cycle, and the four-credit RTL fails at R = 4
+       (r17).
+   * - E4
+     - With the documents inside the patch, release 1.2 would ship an
+       interface that says "Maximum 4", and a chip-top checker written from
+       it flags the fifth record sent without a credit.
+     - medium
+     - The specification, the interface and the integration notes are edited
+       in place and give each release's count, 4 up to 1.1.1 and 6 from 1.2.
+     - Reading of the three documents against the patched testbench's
+       counts (r17).
+   * - E5
+     - An ECO route can rewire neighbouring nets and clock trunks and move
+       slack by several ps. The 900 MHz grade has +9.3 ps of hold at FF, and
+       a chip top's flat timing reads 4 to 6 ps worse.
+     - medium
+     - Only the nets whose pins change are routed, in a scratch copy where
+       every other net is held as special wiring, and their wiring is
+       spliced into the patched DEF. Goals hold worst hold at FF at the
+       released figure or better and setup at SS within 2 ps.
+     - Both release 1.2 sign-offs: hold at FF +9.3 and +15.1 ps, setup at
+       SS +52.5 and +37.0 ps, the released figures, with the worst endpoints
+       unchanged (r17, r18).
 
 The testbench runs named above are these.
 
