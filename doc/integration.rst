@@ -23,6 +23,14 @@ holds each grade's abstract to release 1.0's in outline, every pin shape, the
 M9 supply pins and the metal obstructions. The 1.0 GHz abstract also
 obstructs the SLVT implant layers, which the 900 MHz grade does not use.
 
+Release 1.2 gives the same files for each grade from ``make handoff
+ECO=eco1`` into ``build/eco1/handoff/`` and ``make handoff ECO=eco1
+GRADE=1g`` into ``build/1g/eco1/handoff/``. Its layouts are release 1.1.1's
+with one gate added beside the top-of-book credit counter, so the outline,
+pins, supply pins and abstract are release 1.1.1's, which ``make lef-compare
+ECO=eco1`` checks. Only the credit count changes at the ports (section
+Receiver duties). Without ``ECO``, make still builds release 1.1.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -161,8 +169,12 @@ these figures by release.
      - 4/5 of a record a cycle
      - 6/7 of a record a cycle
 
-The return path and the rate rule are given in Kohala-OB specification,
-section Top-of-book updates.
+The return path counts from the cycle in which the core takes the credit,
+which is the cycle before the record's ``tob_valid``. A receiver therefore
+keeps the full rate if it pulses ``tob_credit`` at most 4 cycles after the
+cycle in which it sees ``tob_valid`` high, or 2 cycles with four credits. The
+return path and the rate rule are given in Kohala-OB specification, section
+Top-of-book updates.
 
 The report receiver may hold ``rpt_ready`` low for any time. The block then
 stops taking orders, and the back-pressure reaches the gateway at
