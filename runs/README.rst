@@ -184,3 +184,21 @@ follows the table.
      - 0
      - M4.S.2 open (in the macro)
      - die 223.78 x 142.56 um, 52,155 cells
+   * - r17
+     - f67fc92
+     - release 1.2 (ECO 1), 900 MHz grade: one NAND2 in place of one fill cell, 4 nets routed, full sign-off (drc and record failed: no pending or recorded rows yet)
+     - +52.5
+     - 0
+     - +9.3
+     - 0
+     - 238 M4.S.2 (in the macro)
+     - die 223.78 x 142.56 um, 53,002 cells
+   * - r17
+     - f67fc92
+     - release 1.2 (ECO 1), 1.0 GHz grade: one NAND2 in place of one fill cell, 3 nets routed, full sign-off (drc and record failed as above)
+     - +37.0
+     - 0
+     - +15.1
+     - 0
+     - 238 M4.S.2 (in the macro)
+     - die 223.78 x 142.56 um, 51,897 cells
