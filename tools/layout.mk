@@ -82,9 +82,9 @@ ECO_REGISTERS ?= u_tob.credits[
 ECO_ENV = $(LAYOUT_ENV) ECO_DIR=$(abspath $(ECO_EDIT_DIR)) ECO_START=$(abspath $(RELEASED_LAYOUT_DIR))/final.odb \
 	ECO_EDIT=$(abspath $(ECO_EDIT_DIR))/edit.tsv
 
-$(ECO_EDIT_DIR)/edit.tsv: $(call layout_stamp,scripts/eco_edit.py $(RELEASED_LAYOUT_DIR)/final/kohala_ob.v $(SYNTH_NETLIST))
+$(ECO_EDIT_DIR)/edit.tsv: $(call layout_stamp,scripts/eco_edit.py $(RELEASED_LAYOUT_DIR)/final/kohala_ob.v $(SYNTH_DIR)/kohala_ob.v)
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/eco_edit.py --released $(RELEASED_LAYOUT_DIR)/final/kohala_ob.v --target $(SYNTH_NETLIST) \
+	$(PYTHON_EXE) scripts/eco_edit.py --released $(RELEASED_LAYOUT_DIR)/final/kohala_ob.v --target $(SYNTH_DIR)/kohala_ob.v \
 	  --registers '$(ECO_REGISTERS)' --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --masters $(ECO_MASTERS) \
 	  --prefix $(ECO)_credit_limit --out $@.new --report $(ECO_EDIT_DIR)/edit_report.txt
 	mv $@.new $@
