@@ -202,3 +202,39 @@ follows the table.
      - 0
      - 238 M4.S.2 (in the macro)
      - die 223.78 x 142.56 um, 51,897 cells
+   * - r18
+     - 1f56630
+     - release 1.2: make signoff from a clean checkout; release 1.1.1, 900 MHz, rebuilt to r16's DEF, r16's verdict and figures
+     - +52.5
+     - 0
+     - +9.3
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um, 52,848 cells
+   * - r18
+     - 1f56630
+     - release 1.2: release 1.1.1, 1.0 GHz, rebuilt to r16's DEF, r16's verdict and figures
+     - +37.0
+     - 0
+     - +15.1
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um, 52,155 cells
+   * - r18
+     - 1f56630
+     - release 1.2, 900 MHz: make signoff from the clean checkout, OPEN on M4.S.2 alone, frozen and 15 goals pass; hand-off, read-back, lef-compare
+     - +52.5
+     - 0
+     - +9.3
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um, 53,002 cells
+   * - r18
+     - 1f56630
+     - release 1.2, 1.0 GHz: as for 900 MHz, OPEN on M4.S.2 alone
+     - +37.0
+     - 0
+     - +15.1
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um, 51,897 cells

@@ -33,3 +33,37 @@ kohala_ob_1g,setup_slack_ns,0.037019
 kohala_ob_1g,synth_cells,52155
 kohala_ob_1g,timed_endpoints,50326
 kohala_ob_1g,wire_length_um,480762
+kohala_ob_1g_eco1,bench_alternating_orders_per_cycle,1
+kohala_ob_1g_eco1,bench_cycles,11015
+kohala_ob_1g_eco1,bench_report_latency_cycles,7
+kohala_ob_1g_eco1,bench_same_instrument_orders_per_cycle,0.503
+kohala_ob_1g_eco1,cell_area_um2,9647.89
+kohala_ob_1g_eco1,core_area_um2,30337.6
+kohala_ob_1g_eco1,die_area_um2,31901.5
+kohala_ob_1g_eco1,excepted_endpoints,1244
+kohala_ob_1g_eco1,exceptions,8
+kohala_ob_1g_eco1,hold_slack_ns,0.015107
+kohala_ob_1g_eco1,max_delays_ns,2.111
+kohala_ob_1g_eco1,period_ns,1
+kohala_ob_1g_eco1,power_mw,130.231
+kohala_ob_1g_eco1,setup_slack_ns,0.037019
+kohala_ob_1g_eco1,synth_cells,51897
+kohala_ob_1g_eco1,timed_endpoints,50326
+kohala_ob_1g_eco1,wire_length_um,480765
+kohala_ob_eco1,bench_alternating_orders_per_cycle,1
+kohala_ob_eco1,bench_cycles,10353
+kohala_ob_eco1,bench_report_latency_cycles,7
+kohala_ob_eco1,bench_same_instrument_orders_per_cycle,0.503
+kohala_ob_eco1,cell_area_um2,9576.32
+kohala_ob_eco1,core_area_um2,30337.6
+kohala_ob_eco1,die_area_um2,31901.5
+kohala_ob_eco1,excepted_endpoints,1244
+kohala_ob_eco1,exceptions,8
+kohala_ob_eco1,hold_slack_ns,0.0093
+kohala_ob_eco1,max_delays_ns,1.111
+kohala_ob_eco1,period_ns,1.111
+kohala_ob_eco1,power_mw,117.67
+kohala_ob_eco1,setup_slack_ns,0.05254
+kohala_ob_eco1,synth_cells,53002
+kohala_ob_eco1,timed_endpoints,50326
+kohala_ob_eco1,wire_length_um,485787
