@@ -12,19 +12,22 @@ the same build we then ran ``make handoff RUN=r18`` and ``make lef-compare``
 for all four configurations, ``make handoff-readback`` for the two release
 1.2 ones, and for each grade ``make eco-released-fail ECO=eco1``, ``make
 mutant-check ECO=eco1`` and ``make worst-paths ECO=eco1``. Last came
-``signoff run --release -j 2`` on each release 1.2 configuration, each with its
-own output folder, beside the end of ``make signoff``.
+``signoff run --release`` on each release 1.2 configuration, each with its own
+output folder, as below.
 
 A first clone, of commit c00accd, was stopped 25 minutes into its release
 1.1.1 sign-off runs: its ECO stage ran the edit before the patched copy was
 synthesized, because the edit's rule named the netlist by a variable that a
 later make include sets. Commit 1f56630 names it by its folder, and nothing
-else changed. In the second clone two release runs were started early and
-stopped: the 1.0 GHz one after 7 minutes, when four sign-off runs left less
-than 2.5 GB of memory free, and the 900 MHz one after 61 minutes, because it
-would have reached its record check before the ``--record`` run of its
-configuration had written the configuration's rows. The release runs below
-were started again after both.
+else changed. In the second clone the release runs were first started beside
+``make signoff``, and stopped. The 900 MHz one, started at 02:59 with ``-j
+4``, was stopped after 61 minutes, because it would have reached its record
+check before the ``--record`` run of its configuration had written the
+configuration's rows. It was started again at 04:06 with ``-j 2`` and ran to
+its end. The 1.0 GHz one was stopped three times, after 5 to 7 minutes each,
+whenever four sign-off runs at once left less than 2.5 GB of memory free (at
+02:59 and 03:36 with ``-j 4`` and ``-j 3``, at 04:06 with ``-j 2``). It ran to
+its end from 05:09 with ``-j 6``, once the other runs had ended.
 
 Release 1.1.1 is rebuilt
 ------------------------
@@ -131,6 +134,17 @@ Release bars
 build/signoff/release_eco1`` and the same for ``kohala_ob_1g_eco1`` (``--out
 build/signoff/release_eco1_1g``) were still running when this record was
 first written; their lines follow below once they end.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty HOME passed in a fresh clone of 1f56630 in 1,406 s
+(23 min 26 s), with the two release runs beside it on the machine. The
+lock, design and testbench checks of the two release 1.2 configurations,
+which CI runs now, took about 40 s each with the patched copy. At c00accd,
+whose CI targets are the same, it had passed in 1,368 s beside two sign-off
+runs. Run alone, as r16's CI ran in 1,031 s, it should stay near 19 minutes,
+but no run alone was made.
 
 Not checked
 -----------
