@@ -143,8 +143,8 @@ Continuous integration
 lock, design and testbench checks of the two release 1.2 configurations,
 which CI runs now, took about 40 s each with the patched copy. At c00accd,
 whose CI targets are the same, it had passed in 1,368 s beside two sign-off
-runs. Run alone, as r16's CI ran in 1,031 s, it should stay near 19 minutes,
-but no run alone was made.
+runs. No run on an otherwise idle machine was made at this commit (r16's
+took 1,031 s).
 
 Not checked
 -----------
