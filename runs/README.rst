@@ -222,7 +222,7 @@ follows the table.
      - die 223.78 x 142.56 um, 52,155 cells
    * - r18
      - 1f56630
-     - release 1.2, 900 MHz: make signoff from the clean checkout, OPEN on M4.S.2 alone, frozen and 15 goals pass; hand-off, read-back, lef-compare
+     - release 1.2, 900 MHz: make signoff from the clean checkout, OPEN on M4.S.2 alone, frozen and 15 goals pass; hand-off, read-back, lef-compare; --release FAIL on M4.S.2 alone
      - +52.5
      - 0
      - +9.3
@@ -231,7 +231,7 @@ follows the table.
      - die 223.78 x 142.56 um, 53,002 cells
    * - r18
      - 1f56630
-     - release 1.2, 1.0 GHz: as for 900 MHz, OPEN on M4.S.2 alone
+     - release 1.2, 1.0 GHz: as for 900 MHz, OPEN on M4.S.2 alone; --release FAIL on M4.S.2 alone
      - +37.0
      - 0
      - +15.1

@@ -24,7 +24,7 @@ else changed. In the second clone the release runs were first started beside
 4``, was stopped after 61 minutes, because it would have reached its record
 check before the ``--record`` run of its configuration had written the
 configuration's rows. It was started again at 04:06 with ``-j 2`` and ran to
-its end. The 1.0 GHz one was stopped three times, after 5 to 7 minutes each,
+its end at 06:20. The 1.0 GHz one was stopped three times, after 5 to 7 minutes each,
 whenever four sign-off runs at once left less than 2.5 GB of memory free (at
 02:59 and 03:36 with ``-j 4`` and ``-j 3``, at 04:06 with ``-j 2``). It ran to
 its end from 05:09 with ``-j 6``, once the other runs had ended.
@@ -131,9 +131,44 @@ Release bars
 ------------
 
 ``signoff run signoff/kohala_ob_eco1.toml --release -j 2 --out
-build/signoff/release_eco1`` and the same for ``kohala_ob_1g_eco1`` (``--out
-build/signoff/release_eco1_1g``) were still running when this record was
-first written; their lines follow below once they end.
+build/signoff/release_eco1`` (04:06 to 06:20) and ``signoff run
+signoff/kohala_ob_1g_eco1.toml --release -j 6 --out
+build/signoff/release_eco1_1g`` (05:09 to 06:04) ran every check again on the
+same builds, after ``make signoff`` had recorded the two configurations'
+rows. At a release nothing may stay open, so the pending rows no longer
+excuse their items. As they came out:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 928 s
+   PASS  bench        16 of 16 items passed, 4318 s
+   PASS  gatesim      24 of 24 items passed, 7187 s
+   FAIL  drc          3 of 4 items passed, 7458 s
+   PASS  mutants      2 of 2 items passed, 7975 s
+           note: survivor 101 (control): ... ob_level_array.sv:209: ...
+           note: survivor 105 (control): ... ob_match.sv:958: ...
+   PASS  goals        15 of 15 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL kohala_ob_eco1 (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  frozen       6 of 6 items passed, 371 s
+   PASS  bench        16 of 16 items passed, 1466 s
+   PASS  gatesim      24 of 24 items passed, 2536 s
+   FAIL  drc          3 of 4 items passed, 2817 s
+   PASS  mutants      2 of 2 items passed, 3017 s
+           note: survivor 101 (control): ... ob_level_array.sv:209: ...
+           note: survivor 105 (control): ... ob_match.sv:958: ...
+   PASS  goals        15 of 15 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL kohala_ob_1g_eco1 (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults
+
+Both release runs fail on M4.S.2 alone, the one item that each
+configuration's pending list holds, with the same 238 markers. In both the
+command proved general mutant 24 equivalent on its own and counted 30 of 30
+general mutants caught, as in r16's release runs. The control mutants stayed
+at 18 of 20, with 101 and 105 answered by ``make mutant-check``. The record
+check found every figure within its bound of the rows that ``make signoff``
+had just recorded.
 
 Continuous integration
 ----------------------
