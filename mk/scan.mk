@@ -4,7 +4,8 @@ SCAN_CHECK_DIR ?= build/scan_check
 SCAN_CHAIN_DIR ?= $(LAYOUT_DIR)/scan
 SCAN_NETLISTS ?= $(LAYOUT_DIR)/final/kohala_ob.v
 SCAN_THREADS ?= 4
-SCAN_CHECK = $(PYTHON) scripts/scan_shift_check.py --scan-dir $(SCAN_CHAIN_DIR) \
+CHECK_CONFIG ?= kohala_ob
+SCAN_CHECK = $(PYTHON) scripts/scan_shift_check.py --config $(CHECK_CONFIG) --scan-dir $(SCAN_CHAIN_DIR) \
 	--model tb/models/fakeram7_128x64.sv --threads $(SCAN_THREADS)
 
 # Add the placed netlist with SCAN_NETLISTS="$(LAYOUT_DIR)/final/kohala_ob.v $(LAYOUT_DIR)/scan_stitch.v".

@@ -9,17 +9,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import make_pin_list
 
 # TARGETS
-UTILIZATION = 0.53
-ASPECT = 1.6
-MACRO_COUNT = 24
+# Each configuration's targets come from the targets file (--targets, --config).
 BANK_ORDER = [("u_match0", "u_bank_bid"), ("u_match0", "u_bank_ask"),
               ("u_match1", "u_bank_ask"), ("u_match1", "u_bank_bid")]
-CHAIN_COUNT = 16
-RING_CHAIN = 15
-TOP_SIGNAL_LAYER = "M7"
-SUPPLY_LAYERS = {"M8", "M9"}
-SUPPLY_PIN_LAYER = "M9"
-UTILIZATION_CEILING = 0.75
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 FLAVOURS = ["R", "L", "SL"]
 FIRST_STAGE = re.compile(r"(^|[./])stage1(\\?\[|\$|$)")
@@ -41,13 +33,60 @@ class Findings:
 
 
 # READERS
-def read_settings(path):
+TARGET_NAMES = {"grade", "utilization", "utilization_ceiling", "aspect", "macros", "macro_halo", "bank_channel",
+                "west_orientation", "east_orientation", "pin_edges", "chains", "ring_chain", "top_signal_layer",
+                "supply_layers", "supply_pin_layer", "core_width", "core_height"}
+REQUIRED_TARGETS = TARGET_NAMES - {"core_width", "core_height"}
+
+
+def read_targets(path, config):
+    """The configuration's targets: its own rows over those of the configuration that it names as 'same'."""
+    rows = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.rstrip("\n").split("\t")
+        if len(words) != 3 or not words[2].strip():
+            raise SystemExit(f"error: {path} line {number}: cannot read '{line.strip()}'")
+        name, target, value = (word.strip() for word in words)
+        if target != "same" and target not in TARGET_NAMES:
+            raise SystemExit(f"error: {path} line {number}: unknown target {target}")
+        rows.setdefault(name, {})[target] = value
+    if config not in rows:
+        raise SystemExit(f"error: {path} has no targets for {config}")
+    chain = [config]
+    while "same" in rows[chain[-1]]:
+        base = rows[chain[-1]]["same"]
+        if base not in rows or base in chain:
+            raise SystemExit(f"error: {path}: {chain[-1]} takes the targets of {base}, which cannot be read")
+        chain.append(base)
+    targets = {}
+    for name in reversed(chain):
+        targets.update({key: value for key, value in rows[name].items() if key != "same"})
+    missing = sorted(REQUIRED_TARGETS - set(targets))
+    if missing:
+        raise SystemExit(f"error: {path} gives {config} no {', '.join(missing)}")
+    for key in ("utilization", "utilization_ceiling", "aspect", "macro_halo", "bank_channel", "core_width",
+                "core_height", "macros", "chains", "ring_chain"):
+        if key in targets:
+            try:
+                targets[key] = float(targets[key])
+            except ValueError:
+                raise SystemExit(f"error: {path}: {config} {key} '{targets[key]}' is not a number")
+    for key in ("supply_layers", "pin_edges"):
+        targets[key] = set(targets[key].split())
+    return targets
+
+
+def read_settings(paths):
+    """Settings from the shared file and then the grade's own, whose values come last."""
     values = {}
-    for line in open(path):
-        match = re.match(r"^set (\w+) (.+?)\s*(;#.*)?$", line.rstrip())
-        if match and not match.group(2).startswith("["):
-            value = re.sub(r"\$(\w+)", lambda name: values.get(name.group(1), name.group(0)), match.group(2))
-            values[match.group(1)] = value.strip("{}")
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^set (\w+) (.+?)\s*(;#.*)?$", line.rstrip())
+            if match and not match.group(2).startswith("["):
+                value = re.sub(r"\$(\w+)", lambda name: values.get(name.group(1), name.group(0)), match.group(2))
+                values[match.group(1)] = value.strip("{}")
     return values
 
 
@@ -166,7 +205,7 @@ def read_nets(path, section):
 
 
 # CHECKS
-def check_settings(settings, findings):
+def check_settings(settings, targets, findings):
     def number(name):
         try:
             return float(settings[name])
@@ -175,27 +214,38 @@ def check_settings(settings, findings):
             return None
 
     utilization = number("core_utilization")
-    aspect = number("core_aspect")
-    findings.check(utilization == UTILIZATION, f"settings: core_utilization {utilization}, target {UTILIZATION}")
-    findings.check(aspect == ASPECT, f"settings: core_aspect {aspect}, target {ASPECT}")
-    findings.check(number("scan_chain_count") == CHAIN_COUNT, "settings: scan_chain_count is not 16")
-    findings.check(number("scan_ring_chain") == RING_CHAIN, "settings: scan_ring_chain is not 15")
-    findings.check(settings.get("top_signal_layer") == TOP_SIGNAL_LAYER,
-                   f"settings: top_signal_layer {settings.get('top_signal_layer')}, target {TOP_SIGNAL_LAYER}")
+    findings.check(utilization == targets["utilization"],
+                   f"settings: core_utilization {utilization}, target {targets['utilization']}")
+    if "core_width" in targets:
+        size = settings.get("core_size", "").split()
+        findings.check(len(size) == 2 and [float(word) for word in size] == [targets["core_width"], targets["core_height"]],
+                       f"settings: core_size '{settings.get('core_size')}', target {targets['core_width']} "
+                       f"{targets['core_height']}")
+    else:
+        aspect = number("core_aspect")
+        findings.check(aspect == targets["aspect"], f"settings: core_aspect {aspect}, target {targets['aspect']}")
+        findings.check(not settings.get("core_size", "").split(), "settings: core_size is set without a tile target")
+    findings.check(number("scan_chain_count") == targets["chains"],
+                   f"settings: scan_chain_count is not {targets['chains']:.0f}")
+    findings.check(number("scan_ring_chain") == targets["ring_chain"],
+                   f"settings: scan_ring_chain is not {targets['ring_chain']:.0f}")
+    top_layer = targets["top_signal_layer"]
+    findings.check(settings.get("top_signal_layer") == top_layer,
+                   f"settings: top_signal_layer {settings.get('top_signal_layer')}, target {top_layer}")
     for name in ("signal_layers", "clock_route_layers"):
         span = settings.get(name, "")
         top = span.split("-")[-1] if span else None
-        findings.check(top in LAYERS and LAYERS.index(top) <= LAYERS.index(TOP_SIGNAL_LAYER),
-                       f"settings: {name} '{span}' reaches above {TOP_SIGNAL_LAYER}")
-    findings.check(set(settings.get("supply_layers", "").split()) == SUPPLY_LAYERS,
-                   f"settings: supply_layers {settings.get('supply_layers')}, target M8 M9")
-    findings.check(settings.get("supply_pin_layer") == SUPPLY_PIN_LAYER,
-                   f"settings: supply_pin_layer {settings.get('supply_pin_layer')}, target {SUPPLY_PIN_LAYER}")
+        findings.check(top in LAYERS and LAYERS.index(top) <= LAYERS.index(top_layer),
+                       f"settings: {name} '{span}' reaches above {top_layer}")
+    findings.check(set(settings.get("supply_layers", "").split()) == targets["supply_layers"],
+                   f"settings: supply_layers {settings.get('supply_layers')}, target {' '.join(sorted(targets['supply_layers']))}")
+    findings.check(settings.get("supply_pin_layer") == targets["supply_pin_layer"],
+                   f"settings: supply_pin_layer {settings.get('supply_pin_layer')}, target {targets['supply_pin_layer']}")
     for name in ("macro_halo", "bank_channel"):
-        number(name)
+        findings.check(number(name) == targets[name], f"settings: {name} {settings.get(name)}, target {targets[name]}")
 
 
-def check_outline(design, lef, findings):
+def check_outline(design, lef, targets, findings):
     units = design["units"]
     rows = design["rows"]
     row_height = round(lef_site_height(lef) * units)
@@ -204,8 +254,13 @@ def check_outline(design, lef, findings):
     width = (core[2] - core[0]) / units
     height = (core[3] - core[1]) / units
     findings.check(width > height, f"outline: the long edge is not north ({width:.1f} x {height:.1f} um)")
-    findings.check(abs(width / height - ASPECT) <= 0.02 * ASPECT,
-                   f"outline: core aspect {width / height:.3f}, target {ASPECT}")
+    aspect = targets["aspect"]
+    findings.check(abs(width / height - aspect) <= 0.02 * aspect,
+                   f"outline: core aspect {width / height:.3f}, target {aspect}")
+    for name, value in (("core_width", width), ("core_height", height)):
+        if name in targets:
+            findings.check(abs(value - targets[name]) <= 0.005,
+                           f"outline: {name.replace('_', ' ')} {value:.3f} um, target {targets[name]}")
 
     area = 0.0
     for name, component in design["components"].items():
@@ -217,8 +272,9 @@ def check_outline(design, lef, findings):
             continue
         area += master["size"][0] * master["size"][1]
     utilization = area / (width * height)
-    findings.check(UTILIZATION - 0.005 <= utilization <= UTILIZATION_CEILING,
-                   f"outline: utilization {utilization:.3f}, expected {UTILIZATION} to {UTILIZATION_CEILING}")
+    floor, ceiling = targets["utilization"], targets["utilization_ceiling"]
+    findings.check(floor - 0.005 <= utilization <= ceiling,
+                   f"outline: utilization {utilization:.3f}, expected {floor} to {ceiling}")
     print(f"core {width:.2f} x {height:.2f} um, utilization {100 * utilization:.1f}% (cells, taps and macros)")
     return core
 
@@ -237,16 +293,16 @@ def macro_box(component, lef, units):
     return (x, y, x + round(width * units), y + round(height * units))
 
 
-def check_macros(design, lef, settings, core, findings):
+def check_macros(design, lef, targets, core, findings):
     units = design["units"]
-    halo = round(float(settings.get("macro_halo", 0)) * units)
-    channel = float(settings.get("bank_channel", 0))
+    halo = round(targets["macro_halo"] * units)
+    channel = targets["bank_channel"]
     macros = {}
     for name, component in design["components"].items():
         master = lef.get(component["master"])
         if master and master["class"].startswith("BLOCK"):
             macros[name] = component
-    findings.check(len(macros) == MACRO_COUNT, f"macros: {len(macros)} found, {MACRO_COUNT} expected")
+    findings.check(len(macros) == targets["macros"], f"macros: {len(macros)} found, {targets['macros']:.0f} expected")
 
     banks = {}
     for name, component in macros.items():
@@ -258,7 +314,7 @@ def check_macros(design, lef, settings, core, findings):
         box = macro_box(component, lef, units)
         banks.setdefault((engine, bank), {})[ram] = (component["orientation"], box)
         west_column = ram < 3
-        expected = "FN" if west_column else "N"
+        expected = targets["west_orientation" if west_column else "east_orientation"]
         findings.check(component["orientation"] == expected,
                        f"macros: {name} is {component['orientation']}, expected {expected} so its pins face the channel")
         findings.check(core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3],
@@ -302,7 +358,7 @@ def check_macros(design, lef, settings, core, findings):
     findings.check(not intruders, f"keep-outs: {len(intruders)} cells inside a macro halo, such as {intruders[:3]}")
 
 
-def check_pins(design, pin_rows, top_source, findings):
+def check_pins(design, pin_rows, top_source, targets, findings):
     units = design["units"]
     die = design["die"]
     listed = {pin for _, _, pin in pin_rows}
@@ -314,6 +370,9 @@ def check_pins(design, pin_rows, top_source, findings):
         findings.check([tuple(row) for row in current] == [tuple(row) for row in pin_rows],
                        f"pins: the committed list is not the one that {top_source} gives")
 
+    listed_edges = {side for side, _, _ in pin_rows}
+    findings.check(listed_edges <= targets["pin_edges"],
+                   f"pins: the list uses edges {sorted(listed_edges)}, target {sorted(targets['pin_edges'])}")
     for edge in ("north", "south"):
         rows = [(layer, pin) for side, layer, pin in pin_rows if side == edge]
         xs = []
@@ -332,10 +391,12 @@ def check_pins(design, pin_rows, top_source, findings):
     for name, shapes in design["pins"].items():
         if shapes[0]["use"] in ("POWER", "GROUND"):
             layers = set().union(*(shape["layers"] for shape in shapes))
-            findings.check(layers == {SUPPLY_PIN_LAYER}, f"pins: supply pin {name} on {layers}")
+            findings.check(layers == {targets["supply_pin_layer"]}, f"pins: supply pin {name} on {layers}")
 
 
-def check_chains(design, nets, lef, chain_file, findings):
+def check_chains(design, nets, lef, chain_file, targets, findings):
+    chain_count = round(targets["chains"])
+    ring_chain = round(targets["ring_chain"])
     components = design["components"]
     pin_net = {}
     net_driver = {}
@@ -394,14 +455,14 @@ def check_chains(design, nets, lef, chain_file, findings):
             if len(words) != 8:
                 raise SystemExit(f"error: cannot read chain list line '{line.strip()}'")
             rows.append(words)
-    findings.check(sorted(int(row[0]) for row in rows) == list(range(CHAIN_COUNT)),
-                   f"chains: {len(rows)} chains listed, {CHAIN_COUNT} expected")
+    findings.check(sorted(int(row[0]) for row in rows) == list(range(chain_count)),
+                   f"chains: {len(rows)} chains listed, {chain_count} expected")
 
     flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
     seen = set()
     for chain, clock, length, inverting, scan_in, scan_out, first, last in rows:
         chain = int(chain)
-        expected_clock = "ring_clk" if chain == RING_CHAIN else "clk"
+        expected_clock = "ring_clk" if chain == ring_chain else "clk"
         findings.check(clock == expected_clock, f"chains: chain {chain} is listed on {clock}")
         order_file = os.path.join(os.path.dirname(chain_file), f"chain_{chain}.txt")
         members = [line.strip() for line in open(order_file) if line.strip()]
@@ -427,18 +488,22 @@ def check_chains(design, nets, lef, chain_file, findings):
     findings.check(seen == flops, f"chains: {len(flops - seen)} scan flops stand in no chain")
 
 
-def check_routing(nets, special, findings):
-    high = [name for name, net in nets.items() if net["layers"] & SUPPLY_LAYERS]
+def check_routing(nets, special, targets, findings):
+    supply_layers = targets["supply_layers"]
+    high = [name for name, net in nets.items() if net["layers"] & supply_layers]
     findings.check(not high, f"routing: {len(high)} signal nets use M8 or M9, such as {high[:3]}")
     for name in ("VDD", "VSS"):
         layers = special.get(name, {}).get("layers", set())
-        findings.check(SUPPLY_LAYERS <= layers, f"routing: {name} has no mesh on M8 and M9 ({sorted(layers)})")
+        findings.check(supply_layers <= layers,
+                       f"routing: {name} has no mesh on {' and '.join(sorted(supply_layers))} ({sorted(layers)})")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed or routed DEF")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--config", required=True, help="sign-off configuration whose targets apply")
+    parser.add_argument("--targets", default="flow/check_targets.tsv")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="shared settings; the grade's file follows")
     parser.add_argument("--pins", default="flow/kohala_ob.pins")
     parser.add_argument("--top", default="rtl/kohala_ob.sv", help="top source the pin list is written from")
     parser.add_argument("--chains", help="chain list; default scan/chains.txt beside the DEF")
@@ -453,12 +518,18 @@ def main():
     with open(args.memory_list) as stream:
         lef_files += [row["lef"] for row in csv.DictReader(stream, delimiter="\t")
                       if row["name"] == "fakeram7_128x64"]
-    for path in [args.def_file, args.settings, args.pins, chains, args.top] + lef_files:
+    if not os.path.isfile(args.targets):
+        raise SystemExit(f"error: {args.targets} not found")
+    targets = read_targets(args.targets, args.config)
+    settings_files = [args.settings]
+    if targets["grade"] != "900m":
+        settings_files.append(os.path.join(os.path.dirname(args.settings), f"grade_{targets['grade']}.tcl"))
+    for path in [args.def_file, args.pins, chains, args.top] + settings_files + lef_files:
         if not os.path.isfile(path):
             raise SystemExit(f"error: {path} not found")
 
     findings = Findings()
-    settings = read_settings(args.settings)
+    settings = read_settings(settings_files)
     lef = read_lef(lef_files)
     design = read_def(args.def_file)
     nets = read_nets(args.def_file, "NETS")
@@ -471,13 +542,14 @@ def main():
             raise SystemExit(f"error: cannot read pin list line '{line.strip()}'")
         pin_rows.append(tuple(words))
 
-    check_settings(settings, findings)
-    core = check_outline(design, lef, findings)
-    check_macros(design, lef, settings, core, findings)
-    check_pins(design, pin_rows, args.top, findings)
-    check_chains(design, nets, lef, chains, findings)
+    print(f"targets of {args.config} from {args.targets}, settings from {' and '.join(settings_files)}")
+    check_settings(settings, targets, findings)
+    core = check_outline(design, lef, targets, findings)
+    check_macros(design, lef, targets, core, findings)
+    check_pins(design, pin_rows, args.top, targets, findings)
+    check_chains(design, nets, lef, chains, targets, findings)
     if args.routed:
-        check_routing(nets, read_nets(args.def_file, "SPECIALNETS"), findings)
+        check_routing(nets, read_nets(args.def_file, "SPECIALNETS"), targets, findings)
 
     for failure in findings.failures[:40]:
         print("FAIL " + failure)

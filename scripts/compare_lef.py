@@ -169,10 +169,92 @@ def compare(reference, candidate):
     return differences
 
 
+# NEW OUTLINE
+# An abstract of another tile may differ from the reference in its outline and its pins'
+# positions alone. Each signal pin keeps its attributes, its layer and shape size and its edge,
+# the pins of each edge keep their order, the supply pins keep their attributes and layers, and
+# the metal obstructions keep their layers.
+def edge_of(rect, size):
+    x0, y0, x1, y1 = rect
+    width, height = size
+    touching = [name for name, test in (("south", y0 == 0), ("north", y1 == height), ("west", x0 == 0),
+                                        ("east", x1 == width)) if test]
+    return touching[0] if len(touching) == 1 else None
+
+
+def signal_shapes(pin):
+    return sorted(shape for port in pin["ports"] for shape in port)
+
+
+def compare_moved(reference, candidate):
+    differences = []
+    if reference["name"] != candidate["name"]:
+        differences.append(f"MACRO {candidate['name']}, reference {reference['name']}")
+    if reference["origin"] != candidate["origin"]:
+        differences.append(f"ORIGIN {text(candidate['origin'])}, reference {text(reference['origin'])}")
+    for name in sorted(reference["pins"].keys() - candidate["pins"].keys()):
+        differences.append(f"PIN {name} only in the reference")
+    for name in sorted(candidate["pins"].keys() - reference["pins"].keys()):
+        differences.append(f"PIN {name} only in the candidate")
+    order = {"reference": {}, "candidate": {}}
+    moved = 0
+    for name in sorted(reference["pins"].keys() & candidate["pins"].keys()):
+        old = reference["pins"][name]
+        new = candidate["pins"][name]
+        for attribute in PIN_ATTRIBUTES:
+            if old.get(attribute) != new.get(attribute):
+                differences.append(f"PIN {name} {attribute} {new.get(attribute)}, reference {old.get(attribute)}")
+        old_shapes = signal_shapes(old)
+        new_shapes = signal_shapes(new)
+        if old.get("USE") in ("POWER", "GROUND"):
+            if {shape[0] for shape in old_shapes} != {shape[0] for shape in new_shapes}:
+                differences.append(f"PIN {name} on {sorted({shape[0] for shape in new_shapes})}, "
+                                   f"reference {sorted({shape[0] for shape in old_shapes})}")
+            continue
+        if len(old_shapes) != 1 or len(new_shapes) != 1:
+            differences.append(f"PIN {name} has {len(new_shapes)} shapes, reference {len(old_shapes)}; one expected")
+            continue
+        for label, macro, (layer, mask, rect) in (("reference", reference, old_shapes[0]),
+                                                  ("candidate", candidate, new_shapes[0])):
+            edge = edge_of(rect, macro["size"])
+            if edge is None:
+                differences.append(f"PIN {name} {layer} RECT {text(rect)} lies on no single edge of the {label}")
+                continue
+            position = rect[0] if edge in ("north", "south") else rect[1]
+            order[label].setdefault(edge, []).append((position, name))
+        old_layer, old_mask, old_rect = old_shapes[0]
+        new_layer, new_mask, new_rect = new_shapes[0]
+        if (old_layer, old_mask) != (new_layer, new_mask):
+            differences.append(f"PIN {name} on {new_layer} {' '.join(new_mask)}, reference {old_layer} {' '.join(old_mask)}")
+        if (old_rect[2] - old_rect[0], old_rect[3] - old_rect[1]) != (new_rect[2] - new_rect[0], new_rect[3] - new_rect[1]):
+            differences.append(f"PIN {name} RECT {text(new_rect)} is not the size of the reference's {text(old_rect)}")
+        moved += old_rect != new_rect
+    old_edges = {edge: [name for _, name in sorted(pins)] for edge, pins in order["reference"].items()}
+    new_edges = {edge: [name for _, name in sorted(pins)] for edge, pins in order["candidate"].items()}
+    for edge in sorted(old_edges.keys() | new_edges.keys()):
+        old_names = old_edges.get(edge, [])
+        new_names = new_edges.get(edge, [])
+        if set(old_names) != set(new_names):
+            differences.append(f"{edge} edge holds {len(new_names)} pins, reference {len(old_names)}, "
+                               f"such as {sorted(set(old_names) ^ set(new_names))[:3]}")
+        elif old_names != new_names:
+            first = next(index for index, pair in enumerate(zip(old_names, new_names)) if pair[0] != pair[1])
+            differences.append(f"{edge} edge order differs from pin {first}: {new_names[first]}, reference {old_names[first]}")
+    for layer in sorted((reference["obs"] ^ candidate["obs"])):
+        if not IMPLANT.match(layer):
+            side = "reference" if layer in reference["obs"] else "candidate"
+            differences.append(f"OBS on {layer} only in the {side}")
+    summary = (f"SIZE {size_text(candidate['size'])}, reference {size_text(reference['size'])}; {moved} signal pins moved, "
+               + ", ".join(f"{len(names)} {edge}" for edge, names in sorted(new_edges.items())) + " in the reference's order")
+    return differences, summary
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fails if a LEF abstract's outline, pins or metal obstruction layers differ from the reference.")
     parser.add_argument("reference", type=Path)
     parser.add_argument("candidate", type=Path)
+    parser.add_argument("--new-outline", action="store_true",
+                        help="allow another outline and pin positions, with pin names, layers, edges and order kept")
     args = parser.parse_args()
 
     macros = []
@@ -183,7 +265,13 @@ def main():
             sys.exit(f"compare_lef: FAIL {path} can't be read ({error})")
     reference, candidate = macros
 
-    differences = compare(reference, candidate)
+    if args.new_outline:
+        differences, summary = compare_moved(reference, candidate)
+        if not differences:
+            print(f"compare_lef: ok {args.candidate} differs from {args.reference} only in outline and pin positions: {summary}")
+            return
+    else:
+        differences = compare(reference, candidate)
     if not differences:
         shapes = sum(len(port) for pin in candidate["pins"].values() for port in pin["ports"])
         print(f"compare_lef: ok {args.candidate} matches {args.reference}: SIZE {size_text(candidate['size'])}, "

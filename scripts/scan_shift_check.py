@@ -14,9 +14,12 @@ from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_floorplan
+
 REPOSITORY = Path(__file__).resolve().parent.parent
 TOP = "kohala_ob"
-CHAINS = 16
+CHAINS = 16                       # replaced by the configuration's target in main()
 LIBERTY_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 CELL_NAME = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
@@ -776,8 +779,12 @@ def main():
     parser.add_argument("--threads", type=int, default=4, help="shared by the simulator builds")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the whole check")
     parser.add_argument("--corrupt", choices=("link", "order"), help="check a broken copy made from the inputs")
+    parser.add_argument("--config", required=True, help="sign-off configuration whose chain count applies")
+    parser.add_argument("--targets", type=Path, default=Path("flow/check_targets.tsv"))
     args = parser.parse_args()
 
+    global CHAINS
+    CHAINS = round(check_floorplan.read_targets(args.targets, args.config)["chains"])
     started = time.monotonic()
     try:
         failures = run(args, started + args.timeout)
