@@ -24,8 +24,12 @@ else ifeq ($(GRADE),1g)
 GRADE_BUILD = build/1g
 GRADE_SUFFIX = _1g
 SYNTH_VT = RVT LVT SLVT
+else ifeq ($(GRADE),c)
+GRADE_BUILD = build/c
+GRADE_SUFFIX = _c
+SYNTH_VT = RVT LVT
 else
-$(error GRADE is 900m or 1g, not $(GRADE))
+$(error GRADE is 900m, 1g or c, not $(GRADE))
 endif
 $(shell mkdir -p $(GRADE_BUILD))
 
@@ -45,23 +49,43 @@ else
 $(error ECO is empty or eco1, not $(ECO))
 endif
 $(shell mkdir -p $(VARIANT_BUILD))
-ECO_SOURCE = $(VARIANT_BUILD)/source
 RELEASED_LAYOUT_DIR = $(GRADE_BUILD)/layout
 MUTANT_RTL = $(if $(ECO),$(ECO_SOURCE)/rtl,rtl)
 MUTANT_DESIGN = $(if $(ECO),$(DESIGN_FILE),design.json)
 
+# DERIVATIVE C
+# GRADE=c is release 1.2's function at 900 MHz in the compact tile. It takes the 900 MHz grade's
+# constraints, its release 1.2 copy of the sources and the netlist synthesized from that copy, and
+# runs the whole layout flow with its own settings (flow/grade_c.tcl) into build/c.
+ifeq ($(GRADE),c)
+ifneq ($(ECO),)
+$(error GRADE=c is release 1.2's function already and takes no ECO)
+endif
+SOURCE_ECO = eco1
+SOURCE_BUILD = build/eco1
+CONSTRAINT_SUFFIX =
+else
+SOURCE_ECO = $(ECO)
+SOURCE_BUILD = $(VARIANT_BUILD)
+CONSTRAINT_SUFFIX = $(GRADE_SUFFIX)
+endif
+$(shell mkdir -p $(SOURCE_BUILD))
+ECO_SOURCE = $(SOURCE_BUILD)/source
+SOURCE_SUFFIX = $(if $(SOURCE_ECO),_$(SOURCE_ECO))
+
 SIGNOFF_NAME = kohala_ob$(GRADE_SUFFIX)$(ECO_SUFFIX)
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+CHECK_CONFIG = $(SIGNOFF_NAME)
 SIGNOFF_OUT = build/signoff
-DESIGN_FILE = design$(GRADE_SUFFIX)$(ECO_SUFFIX).json
-SYNTH_DESIGN = $(if $(ECO),$(DESIGN_FILE),design.json)
-SYNTH_DIR = $(VARIANT_BUILD)/synth
-SYNTH_SDC = constraints/func$(GRADE_SUFFIX).sdc
+DESIGN_FILE = design$(CONSTRAINT_SUFFIX)$(SOURCE_SUFFIX).json
+SYNTH_DESIGN = $(if $(SOURCE_ECO),$(DESIGN_FILE),design.json)
+SYNTH_DIR = $(SOURCE_BUILD)/synth
+SYNTH_SDC = constraints/func$(CONSTRAINT_SUFFIX).sdc
 SDC_FILES = constraints/common.sdc constraints/ports.sdc $(SYNTH_SDC)
 LAYOUT_GRADE = $(GRADE)
 LAYOUT_DIR = $(VARIANT_BUILD)/layout
-LAYOUT_NETLIST = $(GRADE_BUILD)/synth/kohala_ob.v
-LAYOUT_SDC = constraints/flow$(GRADE_SUFFIX).sdc
+LAYOUT_NETLIST = $(if $(filter c,$(GRADE)),$(SYNTH_DIR),$(GRADE_BUILD)/synth)/kohala_ob.v
+LAYOUT_SDC = constraints/flow$(CONSTRAINT_SUFFIX).sdc
 LAYOUT_CONSTRAINTS = $(sort $(LAYOUT_SDC) $(SDC_FILES) constraints/shift.sdc)
 HANDOFF_DIR = $(VARIANT_BUILD)/handoff
 SCAN_CHECK_DIR = $(VARIANT_BUILD)/scan_check
@@ -92,12 +116,12 @@ $(MEMORY_LIST): scripts/memory_list.py
 # ECO SOURCES
 # The patch goes onto a copy of the released sources, and the patched generator writes every case
 # again from the patched model. Cases that the change leaves alone come out as committed.
-ECO_PATCH = eco/$(ECO).patch
+ECO_PATCH = eco/$(SOURCE_ECO).patch
 ECO_APPLIED = $(ECO_SOURCE)/applied
 ECO_INPUTS = $(ECO_PATCH) tests/gen_cases.py tests/test_model.py $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/*.hex)
 
 $(ECO_APPLIED): $(ECO_INPUTS)
-	test -n "$(ECO)"
+	test -n "$(SOURCE_ECO)"
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)/tests/cases
 	cp -r rtl tb model $(ECO_SOURCE)/
@@ -109,8 +133,11 @@ $(ECO_APPLIED): $(ECO_INPUTS)
 
 eco-source: $(ECO_APPLIED)
 
-ifneq ($(ECO),)
+ifneq ($(SOURCE_ECO),)
 $(filter $(ECO_SOURCE)/%,$(RTL_FILES) $(BENCH_FILES)): $(ECO_APPLIED) ;
+endif
+
+ifneq ($(ECO),)
 
 # The released database comes from the grade's own flow, run without ECO.
 $(RELEASED_LAYOUT_DIR)/final.odb: FORCE
@@ -162,9 +189,16 @@ RELEASE_LEF = handoff/release-1.0/kohala_ob.lef
 
 # A release 1.2 abstract must also equal release 1.1.1's of its grade, as make handoff builds it
 # without ECO in the same checkout.
+# Derivative C's abstract must differ from release 1.2's only in the outline and the pin positions.
+RELEASE_12_LEF = build/eco1/handoff/kohala_ob.lef
+
 lef-compare:
+ifeq ($(GRADE),c)
+	$(PYTHON) scripts/compare_lef.py --new-outline $(RELEASE_12_LEF) $(HANDOFF_DIR)/kohala_ob.lef
+else
 	$(PYTHON) scripts/compare_lef.py $(RELEASE_LEF) $(HANDOFF_DIR)/kohala_ob.lef
 	$(if $(ECO),$(PYTHON) scripts/compare_lef.py $(GRADE_BUILD)/handoff/kohala_ob.lef $(HANDOFF_DIR)/kohala_ob.lef)
+endif
 
 # Every project check must refuse its bad case. The model read-back's tables were copied from
 # make handoff-readback on the 900 MHz grade's layout of run r10, and its bad case moves one
@@ -181,6 +215,8 @@ check-cases: reset-check-fault bench-fault ring-trace-fault
 	mkdir -p build/drc_no_cuts
 	! $(PYTHON) scripts/drc_windows.py --def $(PLACED_DEF) build/drc_no_cuts
 	$(MAKE) scan-check-case SCAN_NETLISTS=$(PLACED_NETLIST)
+	! $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --config kohala_ob_c > $(VARIANT_BUILD)/floorplan_case.txt
+	grep 'FAIL outline: core width' $(VARIANT_BUILD)/floorplan_case.txt
 	! $(PYTHON) scripts/check_macro_spacing.py --lef $(MACRO_LEF) --def $(PLACED_DEF) --violations tests/cases/macro_spacing_stray.txt
 	! $(PYTHON) scripts/port_timing.py --modes func --corners slow --tsv /dev/null --out /dev/null tests/cases/port_timing_no_ring.tsv
 	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_FIXTURE) > /dev/null
@@ -193,6 +229,9 @@ check-cases: reset-check-fault bench-fault ring-trace-fault
 	awk '$$1 == "PIN" { pin = $$2 } pin == "ord_data[0]" && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.144); $$4 = sprintf("%.3f", $$4 + 0.144) } 1' \
 	  $(RELEASE_LEF) > build/lef_moved_pin.lef
 	! $(PYTHON) scripts/compare_lef.py $(RELEASE_LEF) build/lef_moved_pin.lef
+	awk '$$1 == "PIN" { pin = $$2 } pin == "rpt_data[0]" && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 2.0); $$4 = sprintf("%.3f", $$4 + 2.0) } 1' \
+	  $(RELEASE_LEF) > build/lef_pin_order.lef
+	! $(PYTHON) scripts/compare_lef.py --new-outline $(RELEASE_LEF) build/lef_pin_order.lef
 	$(PYTHON) scripts/handoff_model_compare.py $(MODEL_COMPARE_CASE)/block_slow.tsv $(MODEL_COMPARE_CASE)/model_slow.tsv > /dev/null
 	$(PYTHON) scripts/eco_compare.py $(ECO_COMPARE_CASE)/report.json --differs 'u_tob.credits[0]' > /dev/null
 	! $(PYTHON) scripts/eco_compare.py $(ECO_COMPARE_CASE)/report.json --differs 'u_tob.credits[1]'
@@ -224,10 +263,16 @@ signoff-config: layout
 	  $(if $(ECO),$(MAKE) eco-compare eco-cases &&) exit $$status
 
 # Every configuration: each grade's release 1.1.1 and then its release 1.2, the two grades side by
-# side, and then the check that the frozen flow still gives release 1.1.1's final DEFs.
+# side, derivative C after the 900 MHz grade's two (on that grade's release 1.2 sources and
+# netlist), and then the check that the frozen flow still gives release 1.1.1's final DEFs.
 signoff:
-	$(MAKE) -j2 signoff-grade-900m signoff-grade-1g
+	$(MAKE) -j2 signoff-chain-900m signoff-grade-1g
 	$(MAKE) released-check
+
+signoff-chain-900m:
+	$(MAKE) --no-print-directory signoff-grade-900m; grade=$$?; \
+	  $(MAKE) --no-print-directory signoff-config GRADE=c; tile=$$?; \
+	  test $$grade -eq 0 && test $$tile -eq 0
 
 signoff-grade-%:
 	$(MAKE) --no-print-directory signoff-config GRADE=$* ECO=; released=$$?; \
@@ -293,14 +338,18 @@ doc-picture: $(LAYOUT_DIR)/pictures/final.png
 
 # CONTINUOUS INTEGRATION
 # The ring step traces run core_reset and ring_update at 1.0 ns as well as at 1.111 ns. The 1.0 GHz
-# grade's lock is checked too. Its early sign-off takes nine minutes more and is left out. Release
-# 1.2's two configurations get their lock, design and testbench checks, on the patched copy.
-ci: memories bench ring-trace signoff-function layout-ci signoff-early
+# grade's lock is checked too. Release 1.2's two configurations get their lock, design and testbench
+# checks, on the patched copy. Derivative C is placed and gets its lock check and the early sign-off,
+# which takes about seven minutes and so runs on it alone: the 900 MHz grade's release 1.1.1 placement
+# is still built and checked, and make released-check holds its final layout by digest.
+ci: memories bench ring-trace signoff-function layout-ci
+	$(MAKE) layout-ci signoff-early GRADE=c
 	$(MAKE) signoff-lock GRADE=1g
+	$(MAKE) signoff-lock GRADE=c
 	$(MAKE) signoff-bench ECO=eco1
 	$(MAKE) signoff-bench ECO=eco1 GRADE=1g
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 	$(MAKE) check-shapes check-slvt reset-check check-cases
 	$(MAKE) scan-check SCAN_NETLISTS=$(PLACED_NETLIST)
 
-.PHONY: doc-picture memories eco-source synth check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-bench signoff-lock signoff-early signoff-config signoff eco-cases released-check worst-paths worst-paths-fixture ci
+.PHONY: doc-picture memories eco-source synth check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-bench signoff-lock signoff-early signoff-config signoff signoff-chain-900m eco-cases released-check worst-paths worst-paths-fixture ci

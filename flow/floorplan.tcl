@@ -34,6 +34,13 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 # grid of sites and tracks.
 set core_height [expr {2.16 * round(sqrt($core_area / $core_aspect) / 2.16)}]
 set core_width [expr {0.432 * round($core_area / $core_height / 0.432)}]
+# A tile that the chip floorplan gives fixes the core instead.
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+  puts [format "tile core %.3f x %.3f um: netlist cells %.1f um2, macros %.1f um2, starting utilization %.2f%%" \
+    $core_width $core_height $netlist_cell_area $macro_area \
+    [expr {100.0 * ($netlist_cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "core %.2f x %.2f um: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
@@ -70,10 +77,18 @@ set macro_width [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}
 set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
 set bank_width [expr {2 * $macro_width + $bank_channel}]
 set bank_gap [expr {($core_width - 4 * $bank_width) / 5.0}]
+set outer_gap $bank_gap
+# With an outer gap set, the outer banks stand that far from the core's edges and the three
+# gaps between banks share the rest equally.
+if {$bank_outer_gap ne ""} {
+  set outer_gap $bank_outer_gap
+  set bank_gap [expr {($core_width - 4 * $bank_width - 2 * $outer_gap) / 3.0}]
+}
+puts [format "banks %.3f um wide, %.3f um from the core's edges and %.3f um apart" $bank_width $outer_gap $bank_gap]
 
 set bank_index 0
 foreach {engine bank} $bank_order {
-  set bank_x [expr {$core_margin + $bank_gap + $bank_index * ($bank_width + $bank_gap)}]
+  set bank_x [expr {$core_margin + $outer_gap + $bank_index * ($bank_width + $bank_gap)}]
   for {set ram 0} {$ram < 6} {incr ram} {
     set pattern "^${engine}\[./\]${bank}\[./\]u_ram${ram}\[./\]u_macro$"
     set found {}

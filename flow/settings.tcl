@@ -71,8 +71,10 @@ set core_utilization 0.53
 set core_aspect 1.6               ;# width over height, long edge north
 set core_margin 2.16              ;# row and track period, so the core stays on both grids
 set cell_area [setting_from_env CORE_CELL_AREA 7425]  ;# um2 of standard cells in the netlist at RTL freeze, which fixes the outline
+set core_size {}                  ;# width and height in um where a tile fixes the outline, else the utilization does
 set macro_halo 1.08
 set bank_channel 10.0             ;# between the pin edges of a bank's two columns
+set bank_outer_gap {}             ;# core edge to the outer banks in um, else all five gaps are equal
 set macro_gap 2.16                ;# between stacked macros, so the lowest pin clears the macro below
 set tap_distance 25
 set pin_length 0.24
@@ -130,6 +132,7 @@ foreach flavour {R L} {
 
 # GRADE
 # The 1.0 GHz grade keeps the outline, pins, memories and grid, and changes the few settings in its own file.
+# So does derivative C (c), which changes the outline and the bank positions for the compact tile.
 if {$grade ne "900m"} {
   set grade_settings $project_dir/flow/grade_$grade.tcl
   if {![file exists $grade_settings]} {
