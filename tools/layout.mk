@@ -159,12 +159,32 @@ layout-picture-%: $(LAYOUT_DIR)/%.odb
 	@mkdir -p $(LAYOUT_DIR)/runtime
 	$(LAYOUT_ENV) PICTURE_STAGE=$* $(LAYOUT_PICTURE) flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_$*.log
 
+# CONGESTION MAP
+# The route stage's first global route, run again on the clock tree's placement, writes its guides,
+# and the map of each gcell's track use is drawn from them.
+CONGESTION_REGIONS ?=
+$(LAYOUT_DIR)/pictures/congestion.png: $(call layout_stamp,flow/congestion_map.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS) \
+	$(LAYOUT_DIR)/cts.odb scripts/congestion_map.py)
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/congestion_map.log flow/congestion_map.tcl > /dev/null || \
+	  { tail -20 $(LAYOUT_DIR)/logs/congestion_map.log; exit 1; }
+	$(PYTHON_EXE) scripts/congestion_map.py --guides $(LAYOUT_DIR)/reports/global_route.guide --def $(LAYOUT_DIR)/cts.def \
+	  $(CONGESTION_REGIONS) --out $@ > $(LAYOUT_DIR)/reports/congestion_map.txt || \
+	  { cat $(LAYOUT_DIR)/reports/congestion_map.txt; rm -f $@; exit 1; }
+	cat $(LAYOUT_DIR)/reports/congestion_map.txt
+
+.PHONY: layout-congestion-map
+layout-congestion-map: $(LAYOUT_DIR)/pictures/congestion.png
+
 # CHECKS
+# Each configuration's floorplan and scan targets come from flow/check_targets.tsv.
+CHECK_CONFIG ?= kohala_ob
 layout-check-placed: $(LAYOUT_DIR)/scan_stitch.def
-	$(PYTHON_EXE) scripts/check_floorplan.py $(LAYOUT_DIR)/scan_stitch.def
+	$(PYTHON_EXE) scripts/check_floorplan.py $(LAYOUT_DIR)/scan_stitch.def --config $(CHECK_CONFIG)
 
 layout-check-final: $(LAYOUT_DIR)/final.def
-	$(PYTHON_EXE) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --routed $(if $(ECO),--chains $(RELEASED_LAYOUT_DIR)/scan/chains.txt)
+	$(PYTHON_EXE) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --config $(CHECK_CONFIG) --routed \
+	  $(if $(ECO),--chains $(RELEASED_LAYOUT_DIR)/scan/chains.txt)
 
 # Clock arrivals at the port registers, one session a corner.
 layout-clock-report-%: $(LAYOUT_DIR)/%.odb
