@@ -168,7 +168,7 @@ $(LAYOUT_DIR)/pictures/congestion.png: $(call layout_stamp,flow/congestion_map.t
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/logs/congestion_map.log flow/congestion_map.tcl > /dev/null || \
 	  { tail -20 $(LAYOUT_DIR)/logs/congestion_map.log; exit 1; }
-	$(PYTHON_EXE) scripts/congestion_map.py --guides $(LAYOUT_DIR)/reports/global_route.guide --def $(LAYOUT_DIR)/cts.def \
+	$(PYTHON_EXE) scripts/congestion_map.py $(LAYOUT_DIR)/reports/global_route.guide $(LAYOUT_DIR)/cts.def \
 	  $(CONGESTION_REGIONS) --out $@ > $(LAYOUT_DIR)/reports/congestion_map.txt || \
 	  { cat $(LAYOUT_DIR)/reports/congestion_map.txt; rm -f $@; exit 1; }
 	cat $(LAYOUT_DIR)/reports/congestion_map.txt
