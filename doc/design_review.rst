@@ -21,6 +21,11 @@ budgets, its limits and its mode changes.
 S6 comes from the faster grade's first testbench runs at its own period.
 E1 to E5 come from a reading of the plan for release 1.2, which raises the
 top-of-book credit to six by an ECO on both grades' released layouts.
+D1 to D4 come from a reading of the plan for derivative C, release 1.2's
+function in the chip floorplan's smaller tile, against the requirements, the
+released floorplan, power and pin scripts, the sizing rule and the locked
+limits, with the outline, gaps, pin pitches, densities and run times worked
+out again.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +379,53 @@ top-of-book credit to six by an ECO on both grades' released layouts.
      - Both release 1.2 sign-offs: hold at FF +9.3 and +15.1 ps, setup at
        SS +52.5 and +37.0 ps, the released figures, with the worst endpoints
        unchanged (r17, r18).
+   * - D1
+     - CI took 1,031 s on an idle machine at release 1.1.1, and release 1.2
+       added two bench checks of about 40 s each. Synthesis, placement and
+       the early sign-off of one more configuration add about nine minutes,
+       about 1,690 s in all. Left out, the new floorplan is checked only by
+       ``make signoff``.
+     - medium
+     - The derivative's bench, gate-level runs, coverage and mutants are
+       ``kohala_ob_eco1``'s (same patched RTL, testbench, cases and period),
+       so CI adds only its lock check. CI places the derivative and runs its
+       early sign-off in place of the frozen release 1.1.1 placement, whose
+       output ``make released-check`` holds by digest.
+     - CI timed once on an idle machine (r20).
+   * - D2
+     - With the sizing rule at 60%, the die stays at 479 site steps only
+       below about 7,440 um² of cells. The patched netlist has 7,446.9 um²,
+       which gives 480 steps, and a cap on area and a ratio goal alone pass
+       a die that does not fit the chip's slot.
+     - medium
+     - The tile is the chip floorplan's, a die of 211.248 by 133.92 um. The
+       limits hold its width and height to 0.005 um and its area to at most
+       28,291 um², and the flow takes the core size from the settings
+       instead of the rule. Starting utilization is then 60.1%.
+     - Die width, height and area goals of the derivative's sign-off runs
+       (r19, r20).
+   * - D3
+     - The requirements give 53% starting utilization, and the project's
+       floorplan check required a setting of 0.53. Given the derivative's
+       settings it stopped, and reading only the shared settings it would
+       pass any derivative outline from 53% to 75%.
+     - low
+     - The specification states the 60% as this configuration's
+       requirement, beside the grades' 53%. The floorplan and scan checks
+       take their targets per configuration from ``flow/check_targets.tsv``,
+       the tile's core size among them.
+     - The floorplan check on the derivative's placed and routed databases,
+       and in ``make check-cases`` on the released outline given the
+       derivative's targets, where it fails on the core width (r19).
+   * - D4
+     - The plan said that the power band loses 12% of its width, which is
+       the die area's loss. The core goes from 219.456 to 206.928 um, 5.7%
+       less.
+     - low
+     - The plan and the specification say 5.7% and one M9 strap pair fewer
+       (19 against 20), about 5% more current a pair. No design change.
+     - Static drop on VDD and VSS in the derivative's sign-off runs (r19,
+       r20).
 
 The testbench runs named above are these.
 

@@ -7,9 +7,10 @@ in ASAP7. It runs its order path on ``clk`` and its configuration ring on
 banks along its south edge. The chip carries 32 instances of it. The block
 comes in two speed grades, with ``clk`` at 900 MHz or at 1.0 GHz. Both have
 the same outline, pins, supply pins and cycle behaviour, so either fits the
-same slot. These notes give what the chip top receives and what it must
-provide, for the 900 MHz grade first and then where the 1.0 GHz grade
-differs. The ports and their rules are in Kohala-OB interface.
+same slot. Derivative C (release 1.3) is release 1.2's function at 900 MHz in
+a smaller tile. These notes give what the chip top receives and what it must
+provide, for the 900 MHz grade first and then where the 1.0 GHz grade and
+derivative C differ. The ports and their rules are in Kohala-OB interface.
 
 Views
 -----
@@ -441,6 +442,91 @@ waits of two testbench cases for 1.0 ns (design review S6), since the ring's
 accesses take the same time in ns at either clock and so more core cycles at
 1.0 GHz. The testbench, gate-level simulation, coverage and mutants of the
 grade pass at 1.0 ns.
+
+Derivative C: the compact tile
+------------------------------
+
+Derivative C (release 1.3) is release 1.2's function, six top-of-book credits
+among it, at 900 MHz in the smaller tile that the chip floorplan gives each
+core. ``make handoff GRADE=c`` builds its views into ``build/c/handoff/``,
+the same files as the grades'. The clocks, resets, receiver duties with six
+credits, port budgets in ps, placement rules, scan chains, the 20 ns ring
+clock and the 10 ns ``shift`` period are those above, and the 900 MHz grade's
+constraints time it. What differs is the outline, the pin positions, the
+supply straps and the block's own timing.
+
+* The die is 211.248 by 133.92 um (28,290 um²), and the rows run 2.16 um
+  inside it, against 223.776 by 142.56 um for the grades. The tile takes
+  the grades' slot less 12.5 um in width and 8.6 um in height.
+* The pins keep their names, layers, edges and order, so the gateway's
+  buses enter the north edge as before. Only their positions move: the 358
+  north pins spread over the 206.9 um core width, one per 0.578 um, and the
+  42 south pins lie in the 8.18 um between the halos of the middle gap of
+  the bank row, one per 0.195 um. ``kohala_ob.pins`` and the abstract give
+  each position. ``make lef-compare GRADE=c`` holds the abstract to release
+  1.2's in everything but the outline and the pin positions.
+* The supply pins are 19 VDD straps on M9, at x = 6.96 um and then every
+  10.8 um, and 19 VSS straps at x = 4.16 um and then every 10.8 um, each
+  1.6 um wide and running from y = 2.151 to 131.769 um. The chip top joins
+  them on M9 as for the grades.
+* Hold at FF is repaired with a 20 ps margin, as in the 1.0 GHz grade. The
+  block's own sign-off reads +16.4 ps at FF, against +9.3 ps in the 900 MHz
+  grade.
+
+The models of derivative C give these port figures, in ps from the rising
+edge at the block's clock pin, timed as in section Port timing with the
+block's derate in every arc. Scan is in ``func``. The figures in this section
+are from run r19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Interface
+     - Input setup, SS / FF
+     - Input hold, SS / FF
+     - Clock to output, latest, SS / FF
+     - Clock to output, earliest, SS / FF
+   * - Orders
+     - 82.6 / 27.0
+     - 148.1 / 108.6
+     - 569.0 / 309.1
+     - 382.5 / 212.2
+   * - Reports
+     - 305.8 / 160.3
+     - 139.1 / 101.1
+     - 653.0 / 348.1
+     - 364.8 / 204.1
+   * - Book updates
+     - 96.7 / 40.8
+     - 116.7 / 88.8
+     - 596.3 / 308.5
+     - 351.5 / 198.7
+   * - Ring
+     - 1,047.2 / 502.2
+     - 84.8 / 73.7
+     - 566.2 / 289.6
+     - 474.4 / 253.9
+   * - Scan, chains 0 to 14
+     - 19.6 / -6.1
+     - 152.8 / 105.7
+     - 605.8 / 324.2
+     - 421.5 / 226.2
+   * - Scan, chain 15
+     - 17.3 / -5.7
+     - 81.3 / 78.8
+     - 512.6 / 277.1
+     - 435.2 / 242.2
+
+The mean clock arrival at the 598 port registers on ``clk`` is 264.0 ps at SS
+and 157.0 ps at FF, and the arrivals lie within 20.7 ps of that mean. The
+models' clock-tree arcs give an insertion of 160.3 to 274.6 ps at SS and 99.9
+to 163.9 ps at FF on ``clk``. The chip top balances its ``clk`` tree to the
+tile's own figures.
+
+The tile's static drop, power and sign-off figures are in the block's README,
+and Kohala-OB specification, section Derivative C, derives the tile, the bank
+positions and the area budget.
 
 Open items
 ----------

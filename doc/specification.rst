@@ -29,7 +29,8 @@ gates and synchronizers sit behind wrappers. That RTL is release 1.1.1's and
 is frozen. Release 1.2 is the same RTL with the ECO 1 patch kept in ``eco/``,
 which sets ``TOB_CREDITS`` to 6 (section Top-of-book updates). Release 1.2
 keeps the ports, pins, latency, throughput and record formats of release
-1.1.1.
+1.1.1. Derivative C (release 1.3) is release 1.2's function in a smaller
+outline (section Derivative C).
 
 .. list-table::
    :header-rows: 1
@@ -839,6 +840,8 @@ timing across a hierarchy does not arise.
 
 The outline is a rectangle of about 1.6 to 1 with the long edge north, sized
 for 53% starting utilization of standard cells and macros over the core.
+Derivative C takes a smaller tile that the chip floorplan fixes, at 60%
+(section Derivative C).
 
 * Core area *A* = (cell area + macro area) / 0.53
 * Height *H* = sqrt(*A* / 1.6), rounded to the 2.16 um grid on which rows
@@ -1141,3 +1144,137 @@ builds the 900 MHz grade as before, and ``make <target> GRADE=1g`` builds the
    * - Sign-off configuration
      - ``signoff/kohala_ob.toml``
      - ``signoff/kohala_ob_1g.toml``
+
+Derivative C
+------------
+
+Derivative C is release 1.2's function at 900 MHz in the tile that the chip
+floorplan gives each of its 32 cores. It is built from the same patched RTL,
+testbench and cases as release 1.2, synthesized with the 900 MHz grade's
+settings, and has every target of that grade but the outline. Its sign-off
+configuration is ``kohala_ob_c``, and ``make <target> GRADE=c`` builds it into
+``build/c/``. It is released as 1.3, beside the two grades.
+
+The tile
+~~~~~~~~
+
+The chip floorplan fixes the tile, so the outline does not follow synthesis.
+
+* Die 211.248 by 133.92 um, 28,290 um², 11% below the grades' 31,902 um²
+* Core 206.928 by 129.6 um (479 steps of 0.432 um by 60 steps of 2.16 um),
+  1.597 to 1, with the grades' margin of 2.16 um
+
+For ``kohala_ob_c`` the starting utilization of standard cells and macros is
+60%, and this replaces the 53% that the grades keep. The patched netlist has
+53,002 standard cells of 7,446.9 um², and the 24 macros take 8,667.6 um²,
+so it starts at 16,114.6 / 26,818.0 = 60.1% in the tile.
+
+The sizing rule of section Floorplan would not give this tile. At 60% it
+gives *A* = 26,858 um², *H* = 129.6 um (60 steps) and *W* = 207.36 um
+(480 steps), one site step wider, and it gives 479 steps only below about
+7,440 um² of cells. The sign-off limits of ``kohala_ob_c`` therefore hold the
+die's width and height to within 0.005 um of the tile and its area to at most
+28,291 um². The project's floorplan check takes each configuration's targets
+(``flow/check_targets.tsv``): 60% and the tile's core for ``kohala_ob_c``,
+53% and the 1.6 to 1 aspect for the grades.
+
+Floorplan in the tile
+~~~~~~~~~~~~~~~~~~~~~
+
+The data flow is the grades'. The banks stand along the south edge in the
+same order and orientation, each level array north of its bank, each engine
+between its two books and the ingress at the north center. The banks keep
+their size (43.44 by 69.12 um) and take 173.76 um of the core width, which
+leaves 33.17 um, against 45.70 um in the grades.
+
+With five equal gaps of 6.63 um, the gaps between banks would keep only
+4.47 um between halos. The middle one would then give the 42 south pins
+0.107 um a pin, and the gap of the first engine, 64% full in the grades,
+would be full. The outer banks' back edges face the core's west and east
+edges, where the grades' placement put no cells west of the first bank and
+85 um² east of the last. The outer banks therefore stand one halo (1.08 um) from the core's
+edges, and the three gaps between banks share the rest equally, 10.336 um
+each with 8.18 um between halos. The south pins get 8.18 um of the middle
+gap, 0.195 um a pin and 0.389 um between pins of one layer, against 0.166
+and 0.332 um in the grades.
+
+The north band is 59.4 um tall above the banks' halos, against 68.0 um, and
+the 358 north pins keep the gateway's order on M5 and M7, one per 0.578 um of
+the 206.9 um edge. Pin names, layers, edges and order are the grades', and
+only the positions move.
+
+.. list-table:: Area budget by region, from release 1.2's routed cells (um²)
+   :header-rows: 1
+
+   * - Region
+     - Grades: free area
+     - Grades: cells
+     - Grades: density
+     - Tile: free area
+     - Tile: cells
+     - Tile: density
+   * - North band
+     - 14,932
+     - 7,800
+     - 52%
+     - 12,292
+     - 7,916
+     - 64%
+   * - Four bank channels
+     - 2,200
+     - 1,049
+     - 48%
+     - 2,200
+     - 1,049
+     - 48%
+   * - Gaps between banks
+     - 1,470
+     - 789
+     - 54%
+     - 1,722
+     - 789
+     - 46%
+   * - Outer gaps
+     - 1,132
+     - 115
+     - 10%
+     - 0
+     - 0
+     -
+   * - All
+     - 19,734
+     - 9,753
+     - 49%
+     - 16,214
+     - 9,753
+     - 60%
+
+The cells are the standard cells and taps of release 1.2's routed 900 MHz
+layout, fill apart, by region (``scripts/region_budget.py``). In the tile, a
+gap keeps at most its grade's density, and the rest goes to the north band.
+The free area falls from about 19,700 to 16,200 um², so the placed density
+rises from about 49% to about 60%.
+
+The supply grid is built with the grades' pitches over the new core. The core
+is 5.7% narrower, so the mesh has 19 M9 strap pairs against 20, and the
+banks' 48 mW is spread over about 5% fewer straps. Hold at FF is repaired
+with the 1.0 GHz grade's margin of 20 ps instead of 10 ps, because a chip top's
+flat timing has been seen to read a block's hold 4 to 6 ps worse.
+
+.. list-table:: Build inputs of derivative C
+   :header-rows: 1
+
+   * - Input
+     - ``GRADE=c``
+   * - Build folder
+     - ``build/c/``
+   * - Sources and netlist
+     - the 900 MHz grade's release 1.2 copy, ``build/eco1/source/`` and
+       ``build/eco1/synth/kohala_ob.v``
+   * - Constraints
+     - the 900 MHz grade's, ``constraints/func.sdc`` and
+       ``constraints/flow.sdc``
+   * - Flow settings
+     - ``flow/settings.tcl``, then ``flow/grade_c.tcl``
+   * - Sign-off configuration
+     - ``signoff/kohala_ob_c.toml``
