@@ -238,3 +238,12 @@ follows the table.
      - 0
      - M4.S.2 open (in the macro)
      - die 223.78 x 142.56 um, 51,897 cells
+   * - r19
+     - b7e86af
+     - derivative C, first layout in the compact tile: placement, global route, routed; development sign-off FAIL on M4.S.2 (in the macro, pending row then added) and on the record
+     - +42.8
+     - 0
+     - +16.4
+     - 0
+     - M4.S.2 (in the macro)
+     - die 211.25 x 133.92 um, 53,002 cells, 63,543 placed
