@@ -462,9 +462,13 @@ supply straps and the block's own timing.
   buses enter the north edge as before. Only their positions move: the 358
   north pins spread over the 206.9 um core width, one per 0.578 um, and the
   42 south pins lie in the 8.18 um between the halos of the middle gap of
-  the bank row, one per 0.195 um. ``kohala_ob.pins`` and the abstract give
-  each position. ``make lef-compare GRADE=c`` holds the abstract to release
-  1.2's in everything but the outline and the pin positions.
+  the bank row, one per 0.195 um. The abstract gives each position, on the
+  layer's track: the north pins run from x = 2.460 um (``rpt_data[0]``) to
+  208.784 um (``tob_credit``), at least 0.524 um apart, and the south pins
+  from x = 101.628 um (``clk``) to 109.584 um (``scan_en``), at least
+  0.156 um apart. ``kohala_ob.pins`` gives their order. ``make lef-compare
+  GRADE=c`` holds the abstract to release 1.2's in everything but the outline
+  and the pin positions.
 * The supply pins are 19 VDD straps on M9, at x = 6.96 um and then every
   10.8 um, and 19 VSS straps at x = 4.16 um and then every 10.8 um, each
   1.6 um wide and running from y = 2.151 to 131.769 um. The chip top joins
