@@ -50,6 +50,23 @@ kohala_ob_1g_eco1,setup_slack_ns,0.037019
 kohala_ob_1g_eco1,synth_cells,51897
 kohala_ob_1g_eco1,timed_endpoints,50326
 kohala_ob_1g_eco1,wire_length_um,480765
+kohala_ob_c,bench_alternating_orders_per_cycle,1
+kohala_ob_c,bench_cycles,10353
+kohala_ob_c,bench_report_latency_cycles,7
+kohala_ob_c,bench_same_instrument_orders_per_cycle,0.503
+kohala_ob_c,cell_area_um2,9720.84
+kohala_ob_c,core_area_um2,26817.9
+kohala_ob_c,die_area_um2,28290.3
+kohala_ob_c,excepted_endpoints,1244
+kohala_ob_c,exceptions,8
+kohala_ob_c,hold_slack_ns,0.01641
+kohala_ob_c,max_delays_ns,1.111
+kohala_ob_c,period_ns,1.111
+kohala_ob_c,power_mw,117.905
+kohala_ob_c,setup_slack_ns,0.042794
+kohala_ob_c,synth_cells,53002
+kohala_ob_c,timed_endpoints,50326
+kohala_ob_c,wire_length_um,483914
 kohala_ob_eco1,bench_alternating_orders_per_cycle,1
 kohala_ob_eco1,bench_cycles,10353
 kohala_ob_eco1,bench_report_latency_cycles,7
