@@ -388,10 +388,11 @@ out again.
      - medium
      - The derivative's bench, gate-level runs, coverage and mutants are
        ``kohala_ob_eco1``'s (same patched RTL, testbench, cases and period),
-       so CI adds only its lock check. CI places the derivative and runs its
-       early sign-off in place of the frozen release 1.1.1 placement, whose
-       output ``make released-check`` holds by digest.
-     - CI timed once on an idle machine (r20).
+       so CI adds only its lock check. CI also places the derivative, a
+       minute's work, and runs the early sign-off on it in place of the
+       frozen release 1.1.1 placement's, whose routed result ``make
+       released-check`` holds by digest.
+     - CI timed once on an idle machine: 1,333 s (r20).
    * - D2
      - With the sizing rule at 60%, the die stays at 479 site steps only
        below about 7,440 um² of cells. The patched netlist has 7,446.9 um²,

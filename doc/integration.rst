@@ -480,7 +480,7 @@ supply straps and the block's own timing.
 The models of derivative C give these port figures, in ps from the rising
 edge at the block's clock pin, timed as in section Port timing with the
 block's derate in every arc. Scan is in ``func``. The figures in this section
-are from run r19.
+are from run r20, the release run of 1.3, which gave r19's to the digit.
 
 .. list-table::
    :header-rows: 1

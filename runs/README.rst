@@ -247,3 +247,21 @@ follows the table.
      - 0
      - M4.S.2 (in the macro)
      - die 211.25 x 133.92 um, 53,002 cells, 63,543 placed
+   * - r20
+     - 242eff7
+     - release 1.3: make signoff from a clean checkout, all five configurations; the four released ones give r18's verdicts and figures
+     - +52.5, +37.0
+     - 0
+     - +9.3, +15.1
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 223.78 x 142.56 um
+   * - r20
+     - 242eff7
+     - release 1.3, derivative C: OPEN on M4.S.2 alone, 8 goals pass, layout equal to r19's; hand-off, read-back, lef-compare; --release FAIL on M4.S.2 alone, record 19 of 19
+     - +42.8
+     - 0
+     - +16.4
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 211.25 x 133.92 um, 53,002 cells
