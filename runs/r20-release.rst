@@ -141,7 +141,11 @@ Continuous integration
 
 ``.ci/run`` with an empty home folder passed in a fresh clone of a7625fe in
 1,333 s (22.2 min), with nothing else running on the machine. Between a7625fe
-and 242eff7 only the README and the run records changed. CI now places
+and 242eff7 only the README and the run records changed. After the records
+of this run, CI passed again in a fresh clone of fdcaceb, also alone on the
+machine, in 1,475 s (24.6 min); the 142 s between the two runs were not
+traced to a step, since the log has no times. Both are over the aim of 20
+minutes. CI now places
 derivative C beside the 900 MHz grade's release 1.1.1, runs the early
 sign-off on the derivative alone (342 s), and checks its lock. Release 1.1.1
 took 1,031 s (r16) without the release 1.2 bench checks and the derivative,
