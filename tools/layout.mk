@@ -45,7 +45,10 @@ FORCE:
 # are the stage, its script and its inputs besides the script, the settings and the
 # constraints, which every stage reads.
 LAYOUT_CONSTRAINTS ?= $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc))
-LAYOUT_SETTINGS = flow/settings.tcl $(wildcard flow/grade_$(LAYOUT_GRADE).tcl)
+# A derived configuration's settings follow those that it derives from: grade_c.tcl, then grade_c_lp.tcl.
+layout_grade_parts = $(subst _, ,$(LAYOUT_GRADE))
+LAYOUT_SETTINGS = flow/settings.tcl $(wildcard $(foreach count,$(shell seq $(words $(layout_grade_parts))),\
+	flow/grade_$(subst $(space),_,$(wordlist 1,$(count),$(layout_grade_parts))).tcl))
 
 define layout_stage
 $(LAYOUT_DIR)/$(1).odb: $(call layout_stamp,flow/$(2).tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS) $(3))

@@ -6,6 +6,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VT ?= RVT LVT
 SYNTH_SDC ?= constraints/func.sdc
+SYNTH_CLOCK_GATING ?=
 SYNTH_LIBS = $(foreach flavour,$(SYNTH_VT),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
@@ -22,7 +23,7 @@ $(SYNTH_SOURCES): $(SYNTH_DESIGN) $(RTL_FILES) scripts/design_files.py
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SOURCES) $(MEMORY_LIST) $(SDC_FILES)
 	rm -rf $@ $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SOURCES=$(SYNTH_SOURCES) MEMORY_LIST=$(MEMORY_LIST) LEVELS=$(LEVELS) \
-	  SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=$(SYNTH_SDC) gatesyn tools/synth.tcl > $(SYNTH_DIR)/kohala_ob.log 2>&1 || { tail -40 $(SYNTH_DIR)/kohala_ob.log; exit 1; }
+	  SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_CLOCK_GATING="$(SYNTH_CLOCK_GATING)" gatesyn tools/synth.tcl > $(SYNTH_DIR)/kohala_ob.log 2>&1 || { tail -40 $(SYNTH_DIR)/kohala_ob.log; exit 1; }
 	grep -E '^Note: \[FLOW-04[0-2]\]|^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/kohala_ob.log
 
 $(SYNTH_DIR)/levels/%/kohala_ob.v: tools/synth.tcl $(SYNTH_SOURCES) $(MEMORY_LIST) $(SDC_FILES)

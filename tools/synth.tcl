@@ -76,6 +76,15 @@ if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
 }
 read_sdc -read_dir /opt/signoff $sdc
 
+# CLOCK GATING
+# A configuration may have synthesis turn register enables into clock gates: SYNTH_CLOCK_GATING gives
+# the fewest and the most register bits behind one gate. The gates' scan enable is tied low here, and
+# the layout's scan stage joins it to the scan enable tree.
+if {[info exists env(SYNTH_CLOCK_GATING)] && $env(SYNTH_CLOCK_GATING) ne ""} {
+    lassign $env(SYNTH_CLOCK_GATING) min_bits max_bits
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $min_bits -max_bits $max_bits
+}
+
 # SYNTHESIS
 synthesize -stages $out/stages
 report_results
