@@ -28,8 +28,12 @@ else ifeq ($(GRADE),c)
 GRADE_BUILD = build/c
 GRADE_SUFFIX = _c
 SYNTH_VT = RVT LVT
+else ifeq ($(GRADE),c_lp)
+GRADE_BUILD = build/c_lp
+GRADE_SUFFIX = _c_lp
+SYNTH_VT = RVT LVT
 else
-$(error GRADE is 900m, 1g or c, not $(GRADE))
+$(error GRADE is 900m, 1g, c or c_lp, not $(GRADE))
 endif
 $(shell mkdir -p $(GRADE_BUILD))
 
@@ -57,9 +61,12 @@ MUTANT_DESIGN = $(if $(ECO),$(DESIGN_FILE),design.json)
 # GRADE=c is release 1.2's function at 900 MHz in the compact tile. It takes the 900 MHz grade's
 # constraints, its release 1.2 copy of the sources and the netlist synthesized from that copy, and
 # runs the whole layout flow with its own settings (flow/grade_c.tcl) into build/c.
-ifeq ($(GRADE),c)
+# GRADE=c_lp is derivative C with the logic's power cut: the same sources and constraints, and the
+# layout flow with derivative C's settings and then its own (flow/grade_c_lp.tcl) into build/c_lp.
+DERIVATIVES = c c_lp
+ifneq ($(filter $(DERIVATIVES),$(GRADE)),)
 ifneq ($(ECO),)
-$(error GRADE=c is release 1.2's function already and takes no ECO)
+$(error GRADE=$(GRADE) is release 1.2's function already and takes no ECO)
 endif
 SOURCE_ECO = eco1
 SOURCE_BUILD = build/eco1
@@ -80,11 +87,17 @@ SIGNOFF_OUT = build/signoff
 DESIGN_FILE = design$(CONSTRAINT_SUFFIX)$(SOURCE_SUFFIX).json
 SYNTH_DESIGN = $(if $(SOURCE_ECO),$(DESIGN_FILE),design.json)
 SYNTH_DIR = $(SOURCE_BUILD)/synth
+# GRADE=c_lp has synthesis gate the clocks of registers with a common enable of 8 to 64 bits, and so
+# has a netlist of its own.
+ifeq ($(GRADE),c_lp)
+SYNTH_DIR = $(GRADE_BUILD)/synth
+SYNTH_CLOCK_GATING = 8 64
+endif
 SYNTH_SDC = constraints/func$(CONSTRAINT_SUFFIX).sdc
 SDC_FILES = constraints/common.sdc constraints/ports.sdc $(SYNTH_SDC)
 LAYOUT_GRADE = $(GRADE)
 LAYOUT_DIR = $(VARIANT_BUILD)/layout
-LAYOUT_NETLIST = $(if $(filter c,$(GRADE)),$(SYNTH_DIR),$(GRADE_BUILD)/synth)/kohala_ob.v
+LAYOUT_NETLIST = $(if $(filter $(DERIVATIVES),$(GRADE)),$(SYNTH_DIR),$(GRADE_BUILD)/synth)/kohala_ob.v
 LAYOUT_SDC = constraints/flow$(CONSTRAINT_SUFFIX).sdc
 LAYOUT_CONSTRAINTS = $(sort $(LAYOUT_SDC) $(SDC_FILES) constraints/shift.sdc)
 HANDOFF_DIR = $(VARIANT_BUILD)/handoff
@@ -218,6 +231,9 @@ check-cases: reset-check-fault bench-fault ring-trace-fault
 	! $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --config kohala_ob_c > $(VARIANT_BUILD)/floorplan_case.txt
 	grep 'FAIL outline: core width' $(VARIANT_BUILD)/floorplan_case.txt
 	! $(PYTHON) scripts/check_macro_spacing.py --lef $(MACRO_LEF) --def $(PLACED_DEF) --violations tests/cases/macro_spacing_stray.txt
+	! $(PYTHON) scripts/power_breakdown.py $(POWER_CASE) --config signoff/kohala_ob_c_lp.toml --def $(PLACED_DEF) \
+	  2> $(VARIANT_BUILD)/power_breakdown_case.txt
+	grep 'power/instances.tsv adds up to 0.400 mW' $(VARIANT_BUILD)/power_breakdown_case.txt
 	! $(PYTHON) scripts/port_timing.py --modes func --corners slow --tsv /dev/null --out /dev/null tests/cases/port_timing_no_ring.tsv
 	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_FIXTURE) > /dev/null
 	rm -rf $(WORST_PATHS_CASE) && cp -r $(WORST_PATHS_FIXTURE) $(WORST_PATHS_CASE)
@@ -238,6 +254,19 @@ check-cases: reset-check-fault bench-fault ring-trace-fault
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$3 == "orders" && $$4 == "hold" { $$5 = sprintf("%.2f", $$5 + 3) } 1' \
 	  $(MODEL_COMPARE_CASE)/model_slow.tsv > build/model_shifted_slow.tsv
 	! $(PYTHON) scripts/handoff_model_compare.py $(MODEL_COMPARE_CASE)/block_slow.tsv build/model_shifted_slow.tsv
+
+# POWER BREAKDOWN
+# A power run of the sign-off command, broken down by kind of cell, register group, placement region,
+# clock tree and hold buffers (scripts/power_breakdown.py). POWER_RUN is the run's folder and
+# POWER_DEF the DEF that it judged; the bad case is a run whose cells miss one of its figures.
+POWER_RUN ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+POWER_DEF ?= $(FINAL_DEF)
+POWER_CASE = tests/cases/power_breakdown
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --config $(SIGNOFF_CONFIG) --def $(POWER_DEF) \
+	  --out $(POWER_RUN)/power_breakdown.txt --tsv $(POWER_RUN)/power_breakdown.tsv > /dev/null
+	cat $(POWER_RUN)/power_breakdown.txt
 
 # SIGN-OFF
 signoff-function:
@@ -352,4 +381,4 @@ ci: memories bench ring-trace signoff-function layout-ci
 	$(MAKE) check-shapes check-slvt reset-check check-cases
 	$(MAKE) scan-check SCAN_NETLISTS=$(PLACED_NETLIST)
 
-.PHONY: doc-picture memories eco-source synth check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-bench signoff-lock signoff-early signoff-config signoff signoff-chain-900m eco-cases released-check worst-paths worst-paths-fixture ci
+.PHONY: doc-picture memories eco-source synth power-breakdown check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-bench signoff-lock signoff-early signoff-config signoff signoff-chain-900m eco-cases released-check worst-paths worst-paths-fixture ci

@@ -40,7 +40,14 @@ foreach inst [$block getInsts] {
 
 # TREE
 set_wire_rc -clock -layer $clock_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+set cluster_args {}
+if {$clock_cluster_size ne ""} {
+  lappend cluster_args -sink_clustering_size $clock_cluster_size
+}
+if {$clock_cluster_diameter ne ""} {
+  lappend cluster_args -sink_clustering_max_diameter $clock_cluster_diameter
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cluster_args \
   {*}[setting_from_env CTS_ARGS ""]
 
 # MACRO CLOCK PINS ON

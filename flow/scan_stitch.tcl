@@ -211,6 +211,28 @@ foreach entry $flops(clk) {
 foreach entry $flops(ring_clk) {
   lappend sinks [[lindex $entry 0] findITerm SE]
 }
+# Clock gates that synthesis added have their scan enable tied low. They open with the registers'
+# scan enable, so that the chains shift through the registers behind them. A tie cell that then
+# drives nothing goes.
+# The RTL's own gates take test_mode there and stay as they are.
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "clock gate [$inst getName] has no scan enable"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $pin
+      dict set ties [[$iterm getInst] getName] $net
+    }
+  }
+}
+puts "scan enable: [llength $sinks] pins"
 set enable_buffer_master [$db findMaster $scan_enable_buffer]
 set level 0
 set enable_buffers 0
@@ -242,6 +264,13 @@ foreach sink $sinks {
   $sink connect $enable_net
 }
 puts "scan enable: $enable_buffers buffers in $level levels"
+dict for {name net} $ties {
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $net
+    puts "scan enable: tie cell $name removed"
+  }
+}
 global_connect
 
 # LEGALIZATION

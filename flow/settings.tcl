@@ -107,6 +107,8 @@ set scan_dir $results_dir/scan
 set clock_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_cluster_size {}         ;# registers a leaf buffer drives at most, else the tree builder's default
+set clock_cluster_diameter {}     ;# span of a leaf cluster in um at most, else the tree builder's default
 set hold_margin 10                ;# ps
 
 # ROUTING
@@ -133,12 +135,18 @@ foreach flavour {R L} {
 # GRADE
 # The 1.0 GHz grade keeps the outline, pins, memories and grid, and changes the few settings in its own file.
 # So does derivative C (c), which changes the outline and the bank positions for the compact tile.
+# A configuration derived from another reads that one's settings first: c_lp reads grade_c.tcl
+# and then grade_c_lp.tcl.
 if {$grade ne "900m"} {
-  set grade_settings $project_dir/flow/grade_$grade.tcl
-  if {![file exists $grade_settings]} {
-    error "no settings for the grade $grade"
+  set parts [split $grade _]
+  for {set count 1} {$count <= [llength $parts]} {incr count} {
+    set name [join [lrange $parts 0 [expr {$count - 1}]] _]
+    set grade_settings $project_dir/flow/grade_$name.tcl
+    if {![file exists $grade_settings]} {
+      error "no settings for the grade $name"
+    }
+    source $grade_settings
   }
-  source $grade_settings
 }
 
 # STAGE PROCEDURES

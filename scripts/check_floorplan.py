@@ -523,7 +523,10 @@ def main():
     targets = read_targets(args.targets, args.config)
     settings_files = [args.settings]
     if targets["grade"] != "900m":
-        settings_files.append(os.path.join(os.path.dirname(args.settings), f"grade_{targets['grade']}.tcl"))
+        # A derived configuration's settings follow those that it derives from (c_lp: c, then c_lp).
+        parts = targets["grade"].split("_")
+        for count in range(1, len(parts) + 1):
+            settings_files.append(os.path.join(os.path.dirname(args.settings), f"grade_{'_'.join(parts[:count])}.tcl"))
     for path in [args.def_file, args.pins, chains, args.top] + settings_files + lef_files:
         if not os.path.isfile(path):
             raise SystemExit(f"error: {path} not found")

@@ -40,6 +40,33 @@ def regions_of(core_width, core_height, bank_boxes, bank_height, halo):
     return regions
 
 
+def bank_layout(design, lef):
+    """The core's origin and size and the banks' column edges (from the core's west edge) and height, in um."""
+    units = design["units"]
+    core_x0 = min(row[0] for row in design["rows"]) / units
+    core_y0 = min(row[1] for row in design["rows"]) / units
+    core_x1 = max(row[2] for row in design["rows"]) / units
+    core_y1 = (max(row[1] for row in design["rows"]) / units) + floorplan.lef_site_height(lef)
+    banks = {}
+    for name, component in design["components"].items():
+        match = floorplan.MACRO_NAME.match(name)
+        if match:
+            box = [value / units for value in floorplan.macro_box(component, lef, units)]
+            banks.setdefault((match.group(1), match.group(2)), []).append((int(match.group(3)), box))
+    if sorted(banks) != sorted(BANK_KEYS) or any(len(rams) != 6 for rams in banks.values()):
+        raise SystemExit("error: the DEF does not hold four banks of six macros")
+    bank_boxes = []
+    bank_height = 0.0
+    for key in BANK_KEYS:
+        rams = banks[key]
+        west = [box for ram, box in rams if ram < 3]
+        east = [box for ram, box in rams if ram >= 3]
+        bank_boxes.append((min(b[0] for b in west) - core_x0, max(b[2] for b in west) - core_x0,
+                           min(b[0] for b in east) - core_x0, max(b[2] for b in east) - core_x0))
+        bank_height = max(bank_height, max(b[3] for b in west + east) - core_y0)
+    return core_x0, core_y0, core_x1 - core_x0, core_y1 - core_y0, bank_boxes, bank_height
+
+
 def area(box):
     return max(0.0, box[3] - box[1]) * max(0.0, box[4] - box[2])
 
@@ -66,29 +93,7 @@ def main():
     lef = floorplan.read_lef(lef_files)
     design = floorplan.read_def(args.def_file)
     units = design["units"]
-    core_x0 = min(row[0] for row in design["rows"]) / units
-    core_y0 = min(row[1] for row in design["rows"]) / units
-    core_x1 = max(row[2] for row in design["rows"]) / units
-    core_y1 = (max(row[1] for row in design["rows"]) / units) + floorplan.lef_site_height(lef)
-    core_width, core_height = core_x1 - core_x0, core_y1 - core_y0
-
-    banks = {}
-    for name, component in design["components"].items():
-        match = floorplan.MACRO_NAME.match(name)
-        if match:
-            box = [value / units for value in floorplan.macro_box(component, lef, units)]
-            banks.setdefault((match.group(1), match.group(2)), []).append((int(match.group(3)), box))
-    if sorted(banks) != sorted(BANK_KEYS) or any(len(rams) != 6 for rams in banks.values()):
-        raise SystemExit("error: the DEF does not hold four banks of six macros")
-    bank_boxes = []
-    bank_height = 0.0
-    for key in BANK_KEYS:
-        rams = banks[key]
-        west = [box for ram, box in rams if ram < 3]
-        east = [box for ram, box in rams if ram >= 3]
-        bank_boxes.append((min(b[0] for b in west) - core_x0, max(b[2] for b in west) - core_x0,
-                           min(b[0] for b in east) - core_x0, max(b[2] for b in east) - core_x0))
-        bank_height = max(bank_height, max(b[3] for b in west + east) - core_y0)
+    core_x0, core_y0, core_width, core_height, bank_boxes, bank_height = bank_layout(design, lef)
     regions = regions_of(core_width, core_height, bank_boxes, bank_height, args.halo)
 
     cells = {region[0]: 0.0 for region in regions}

@@ -3,10 +3,16 @@ design = "design_eco1.json"
 
 # Derivative C: release 1.2's function at 900 MHz in the compact tile. The design file, its patched
 # sources and the synthesized netlist are the 900 MHz grade's release 1.2 ones; the layout is new.
+# Its power is measured over the whole workload run. With -D synth=build/c_lp/synth
+# -D layout=build/c_lp/layout the same measurement reads the power-recovery layout.
+[vars]
+synth = "build/eco1/synth"
+layout = "build/c/layout"
+
 [files]
-synth = "build/eco1/synth/kohala_ob.v"
-def = "build/c/layout/final.def"
-gds = "build/c/layout/final.gds"
+synth = "$synth/kohala_ob.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
