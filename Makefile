@@ -223,6 +223,7 @@ ECO_COMPARE_CASE = tests/cases/eco_compare
 
 check-cases: reset-check-fault bench-fault ring-trace-fault
 	$(MAKE) equivalence-fault EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) bench-digests-fault ECO=eco1
 	! $(PYTHON) scripts/check_withdrawn_shape.py tests/cases/withdrawn_shape.v
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.def
 	mkdir -p build/drc_no_cuts
@@ -268,6 +269,32 @@ power-breakdown:
 	  --out $(POWER_RUN)/power_breakdown.txt --tsv $(POWER_RUN)/power_breakdown.tsv > /dev/null
 	cat $(POWER_RUN)/power_breakdown.txt
 
+# BENCH DIGESTS
+# The build copy's testbench, models and cases must stay release 1.2's whatever patch made the copy:
+# handoff/release-1.2/bench.sha256 holds their digests, taken in the build copy of a clean checkout
+# of release 1.2 (tag v1.2, make eco-source ECO=eco1) by bench-digests-write. The bad case applies
+# tests/cases/bench_touch.patch, which changes one line of the testbench, to a copy.
+BENCH_DIGESTS = handoff/release-1.2/bench.sha256
+BENCH_COPY ?= $(ECO_SOURCE)
+BENCH_TOUCHED = build/bench_touched
+
+bench-digests: $(ECO_APPLIED)
+	test -d $(BENCH_COPY)/tb && test -d $(BENCH_COPY)/tests/cases
+	cd $(BENCH_COPY) && sha256sum --check --strict --quiet $(CURDIR)/$(BENCH_DIGESTS)
+	cd $(BENCH_COPY) && find tb tests -type f | sort | diff - <(awk '{ print $$2 }' $(CURDIR)/$(BENCH_DIGESTS))
+	@echo "bench digests: $$(wc -l < $(BENCH_DIGESTS)) files of $(BENCH_COPY) are release 1.2's"
+
+bench-digests-write: $(ECO_APPLIED)
+	cd $(ECO_SOURCE) && find tb tests -type f | sort | xargs sha256sum > $(CURDIR)/$(BENCH_DIGESTS)
+
+bench-digests-fault: $(ECO_APPLIED)
+	rm -rf $(BENCH_TOUCHED)
+	mkdir -p $(BENCH_TOUCHED)
+	cp -r $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(BENCH_TOUCHED)/
+	patch -s -p1 -d $(BENCH_TOUCHED) -i $(CURDIR)/tests/cases/bench_touch.patch
+	! $(MAKE) --no-print-directory bench-digests BENCH_COPY=$(BENCH_TOUCHED) > $(BENCH_TOUCHED).log 2>&1
+	grep -q 'kohala_ob_tb.sv: FAILED' $(BENCH_TOUCHED).log
+
 # SIGN-OFF
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function$(GRADE_SUFFIX)
@@ -289,7 +316,8 @@ signoff-config: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; \
 	  $(MAKE) check-shapes reset-check scan-check check-macro-spacing && \
 	  $(MAKE) check-slvt PLACED_DEF=$(FINAL_DEF) && \
-	  $(if $(ECO),$(MAKE) eco-compare eco-cases &&) exit $$status
+	  $(if $(ECO),$(MAKE) eco-compare eco-cases &&) \
+	  $(if $(filter c_lp,$(GRADE)),$(MAKE) bench-digests &&) exit $$status
 
 # Every configuration: each grade's release 1.1.1 and then its release 1.2, the two grades side by
 # side, derivative C after the 900 MHz grade's two (on that grade's release 1.2 sources and
@@ -381,4 +409,4 @@ ci: memories bench ring-trace signoff-function layout-ci
 	$(MAKE) check-shapes check-slvt reset-check check-cases
 	$(MAKE) scan-check SCAN_NETLISTS=$(PLACED_NETLIST)
 
-.PHONY: doc-picture memories eco-source synth power-breakdown check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-bench signoff-lock signoff-early signoff-config signoff signoff-chain-900m eco-cases released-check worst-paths worst-paths-fixture ci
+.PHONY: doc-picture memories eco-source synth power-breakdown bench-digests bench-digests-write bench-digests-fault check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-bench signoff-lock signoff-early signoff-config signoff signoff-chain-900m eco-cases released-check worst-paths worst-paths-fixture ci
