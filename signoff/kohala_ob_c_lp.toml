@@ -37,3 +37,10 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
+
+# LOGIC POWER TARGET
+# 90% of the baseline: release 1.3's netlist and layout gave logic_power_mw = 10.555 mW in traffic
+# (run r21, the baseline, at commit 7540d67), so the bound is 9.4995 mW.
+[[goal]]
+figure = "logic_power_mw"
+max = 9.4995
