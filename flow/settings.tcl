@@ -109,8 +109,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_cluster_size {}         ;# registers a leaf buffer drives at most, else the tree builder's default
 set clock_cluster_diameter {}     ;# span of a leaf cluster in um at most, else the tree builder's default
-set clock_leaf_columns 0          ;# 1: no leaf net takes registers on both sides of a macro column
-set clock_leaf_fanout 32          ;# registers a leaf may drive when it takes those of a crossing leaf
 set hold_margin 10                ;# ps
 
 # ROUTING
