@@ -204,10 +204,15 @@ RELEASE_LEF = handoff/release-1.0/kohala_ob.lef
 # without ECO in the same checkout.
 # Derivative C's abstract must differ from release 1.2's only in the outline and the pin positions.
 RELEASE_12_LEF = build/eco1/handoff/kohala_ob.lef
+# The power-recovery configuration's abstract must equal release 1.3's, derivative C's as make
+# handoff GRADE=c builds it in the same checkout.
+RELEASE_13_LEF = build/c/handoff/kohala_ob.lef
 
 lef-compare:
 ifeq ($(GRADE),c)
 	$(PYTHON) scripts/compare_lef.py --new-outline $(RELEASE_12_LEF) $(HANDOFF_DIR)/kohala_ob.lef
+else ifeq ($(GRADE),c_lp)
+	$(PYTHON) scripts/compare_lef.py $(RELEASE_13_LEF) $(HANDOFF_DIR)/kohala_ob.lef
 else
 	$(PYTHON) scripts/compare_lef.py $(RELEASE_LEF) $(HANDOFF_DIR)/kohala_ob.lef
 	$(if $(ECO),$(PYTHON) scripts/compare_lef.py $(GRADE_BUILD)/handoff/kohala_ob.lef $(HANDOFF_DIR)/kohala_ob.lef)
