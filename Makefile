@@ -325,8 +325,9 @@ signoff-config: layout
 	  $(if $(filter c_lp,$(GRADE)),$(MAKE) bench-digests &&) exit $$status
 
 # Every configuration: each grade's release 1.1.1 and then its release 1.2, the two grades side by
-# side, derivative C after the 900 MHz grade's two (on that grade's release 1.2 sources and
-# netlist), and then the check that the frozen flow still gives release 1.1.1's final DEFs.
+# side, derivative C and then its power-recovery configuration after the 900 MHz grade's two (on
+# that grade's release 1.2 sources), and then the check that the frozen flow still gives the
+# released final DEFs.
 signoff:
 	$(MAKE) -j2 signoff-chain-900m signoff-grade-1g
 	$(MAKE) released-check
@@ -334,7 +335,8 @@ signoff:
 signoff-chain-900m:
 	$(MAKE) --no-print-directory signoff-grade-900m; grade=$$?; \
 	  $(MAKE) --no-print-directory signoff-config GRADE=c; tile=$$?; \
-	  test $$grade -eq 0 && test $$tile -eq 0
+	  $(MAKE) --no-print-directory signoff-config GRADE=c_lp; power=$$?; \
+	  test $$grade -eq 0 && test $$tile -eq 0 && test $$power -eq 0
 
 signoff-grade-%:
 	$(MAKE) --no-print-directory signoff-config GRADE=$* ECO=; released=$$?; \
@@ -354,15 +356,18 @@ eco-cases: $(LAYOUT_DIR)/final.odb
 	  --nets $(ECO_EDIT_DIR)/changed_nets.txt --out $(ECO_EDIT_DIR)/case_spliced.def 2> $(ECO_EDIT_DIR)/case_splice.log
 	grep -q 'has no wiring in the rerouted DEF' $(ECO_EDIT_DIR)/case_splice.log
 
-# RELEASE 1.1.1
-# The digests of both grades' final DEFs come from run r16, which built release 1.1.1 from a clean
-# checkout. The bad case holds the same digests against the release 1.2 DEFs, which must differ.
-RELEASED_DIGESTS = handoff/release-1.1.1/final_def.sha256
+# RELEASED LAYOUTS
+# The digests of both grades' release 1.1.1 final DEFs come from run r16, which built that release
+# from a clean checkout. Those of release 1.2 (both grades) and release 1.3 (derivative C) were taken
+# from a rebuild of run r21 whose digests begin as runs r18 and r20 recorded them. The bad case holds
+# release 1.1.1's digests against the release 1.2 DEFs, which must differ.
+RELEASED_DIGESTS = handoff/release-1.1.1/final_def.sha256 handoff/release-1.2/final_def.sha256 \
+	handoff/release-1.3/final_def.sha256
 
 released-check:
-	sha256sum --check $(RELEASED_DIGESTS)
+	cat $(RELEASED_DIGESTS) | sha256sum --check
 	test -f build/eco1/layout/final.def && test -f build/1g/eco1/layout/final.def
-	sed 's#/layout/final.def$$#/eco1/layout/final.def#' $(RELEASED_DIGESTS) > build/released_digests_case.sha256
+	sed 's#/layout/final.def$$#/eco1/layout/final.def#' $(firstword $(RELEASED_DIGESTS)) > build/released_digests_case.sha256
 	! sha256sum --check --status build/released_digests_case.sha256
 
 # RUN RECORD
