@@ -403,6 +403,11 @@ worst-paths:
 doc-picture: $(LAYOUT_DIR)/pictures/final.png
 	convert $< -resize 640x -colors 64 PNG8:doc/layout$(GRADE_SUFFIX).png
 
+# The congestion map beside it: each signal layer's use of its own tracks at the clock tree's
+# global route, scaled down.
+doc-congestion: $(LAYOUT_DIR)/pictures/congestion.png
+	convert $< -resize 640x -colors 64 PNG8:doc/congestion$(GRADE_SUFFIX).png
+
 # CONTINUOUS INTEGRATION
 # The ring step traces run core_reset and ring_update at 1.0 ns as well as at 1.111 ns. The 1.0 GHz
 # grade's lock is checked too. Release 1.2's two configurations get their lock, design and testbench
@@ -419,4 +424,4 @@ ci: memories bench ring-trace signoff-function layout-ci
 	$(MAKE) check-shapes check-slvt reset-check check-cases
 	$(MAKE) scan-check SCAN_NETLISTS=$(PLACED_NETLIST)
 
-.PHONY: doc-picture memories eco-source synth power-breakdown bench-digests bench-digests-write bench-digests-fault check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-bench signoff-lock signoff-early signoff-config signoff signoff-chain-900m eco-cases released-check worst-paths worst-paths-fixture ci
+.PHONY: doc-picture doc-congestion memories eco-source synth power-breakdown bench-digests bench-digests-write bench-digests-fault check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-bench signoff-lock signoff-early signoff-config signoff signoff-chain-900m eco-cases released-check worst-paths worst-paths-fixture ci

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Routing congestion map from the global router's route guides: a picture of track use and a summary."""
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -15,6 +16,7 @@ MACRO = "fakeram7_128x64"
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 DIRECTIONS = ("HORIZONTAL", "VERTICAL")
 HOT = 0.90                      # tile usage counted as hot in the summary
+BANDS = ["under 50%", "50-80%", "80-100%", "over 100%"]
 LEF_BLOCKS = {"LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE"}
 LEF_SECTIONS = {"UNITS", "PROPERTYDEFINITIONS", "SPACING", "NOISETABLE", "CORRECTIONTABLE"}
 
@@ -22,8 +24,10 @@ LEF_SECTIONS = {"UNITS", "PROPERTYDEFINITIONS", "SPACING", "NOISETABLE", "CORREC
 COLOUR_STOPS = [0.0, 0.5, 0.8, 1.0]
 COLOURS = np.array([[16, 16, 56], [0, 165, 70], [240, 220, 0], [225, 25, 25]], dtype=float)
 BLOCKED = (85, 85, 85)
-MARGIN = 12                     # pixels around the die
-LEGEND = 44                     # pixels below the die for the colour bar
+MARGIN = 12                     # pixels around the panels
+GAP = 16                        # pixels between panels
+TITLE = 18                      # pixels above a panel for its title
+LEGEND = 44                     # pixels below the panels for the colour bar
 
 
 class InputError(Exception):
@@ -310,34 +314,45 @@ def draw_box(image, x0, y0, x1, y1, rgb, thickness=1):
     image[y0:y1 + 1, x1 - thickness + 1:x1 + 1] = rgb
 
 
-def write_picture(path, values, scale, tile, columns, rows, macro_boxes, to_pixel, title):
-    """values: one per tile, row 0 at the south. scale: pixels per gcell."""
-    width = columns * scale
-    height = rows * scale
-    image = np.zeros((height + 2 * MARGIN + LEGEND, width + 2 * MARGIN, 3), dtype=np.uint8)
+def write_picture(path, panels, across, scale, tile, columns, rows, macro_gcells, label):
+    """panels: (title, values per tile with row 0 at the south). scale: pixels per gcell, may be below 1."""
+    width = round(columns * scale)
+    height = round(rows * scale)
+    down = -(-len(panels) // across)
+    title_height = TITLE if any(name for name, _ in panels) else 0
+    image = np.zeros((2 * MARGIN + down * (title_height + height) + (down - 1) * GAP + LEGEND,
+                      2 * MARGIN + across * width + (across - 1) * GAP, 3), dtype=np.uint8)
 
-    # tiles, north up
-    blocks = np.repeat(np.repeat(colour(values), tile * scale, axis=0), tile * scale, axis=1)
-    image[MARGIN:MARGIN + height, MARGIN:MARGIN + width] = blocks[:height, :width][::-1]
+    # tile under each pixel, north up
+    tile_x = np.minimum(((np.arange(width) + 0.5) / scale).astype(int), columns - 1) // tile
+    tile_y = np.minimum(((np.arange(height)[::-1] + 0.5) / scale).astype(int), rows - 1) // tile
 
-    # outlines
-    draw_box(image, MARGIN - 2, MARGIN - 2, MARGIN + width + 1, MARGIN + height + 1, (255, 255, 255))
-    for box in macro_boxes:
-        x0, y0, x1, y1 = to_pixel(box)
-        draw_box(image, MARGIN + x0, MARGIN + height - 1 - y1, MARGIN + x1, MARGIN + height - 1 - y0,
-                 (255, 255, 255), 2)
+    labels = []
+    for number, (name, values) in enumerate(panels):
+        left = MARGIN + (number % across) * (width + GAP)
+        top = MARGIN + (number // across) * (title_height + height + GAP) + title_height
+        image[top:top + height, left:left + width] = colour(values)[np.ix_(tile_y, tile_x)]
+
+        # outlines
+        draw_box(image, left - 2, top - 2, left + width + 1, top + height + 1, (255, 255, 255))
+        for x0, y0, x1, y1 in macro_gcells:
+            x0, y0 = int(x0 * scale), int(y0 * scale)
+            x1, y1 = max(x0, round(x1 * scale) - 1), max(y0, round(y1 * scale) - 1)
+            draw_box(image, left + x0, top + height - 1 - y1, left + x1, top + height - 1 - y0,
+                     (255, 255, 255), 2)
+        if name:
+            labels += ["-annotate", f"+{left}+{top - 6}", name]
 
     # colour bar, 0 to 120 %
-    bar_top = height + 2 * MARGIN + 6
-    bar_width = min(width, 480)
+    bar_top = image.shape[0] - LEGEND + 6
+    bar_width = min(480, (image.shape[1] - 2 * MARGIN) // 2)
     ramp = colour(np.linspace(0, 1.2, bar_width))
     image[bar_top:bar_top + 12, MARGIN:MARGIN + bar_width] = ramp
-    labels = []
     for percent in (0, 50, 80, 100, 120):
         x = MARGIN + min(int(percent / 120 * bar_width), bar_width - 1)
         image[bar_top + 12:bar_top + 16, x] = (255, 255, 255)
         labels += ["-annotate", f"+{max(x - 8, 0)}+{bar_top + 29}", f"{percent}%"]
-    labels += ["-annotate", f"+{MARGIN + bar_width + 16}+{bar_top + 11}", title]
+    labels += ["-annotate", f"+{MARGIN + bar_width + 16}+{bar_top + 11}", label]
 
     # ImageMagick has no default font on some hosts, so name the first one it lists; without any,
     # the picture goes out unlabelled.
@@ -359,15 +374,29 @@ def write_picture(path, values, scale, tile, columns, rows, macro_boxes, to_pixe
 
 # SUMMARY
 
-def tile_max(usage, tile):
-    """Largest usage in each tile of tile x tile gcells; NaN where every gcell is blocked."""
+def tile_blocks(usage, tile):
+    """Gcells grouped as (tile row, gcell, tile column, gcell), padded with NaN at the north and east."""
     rows, columns = usage.shape
     tile_rows = -(-rows // tile)
     tile_columns = -(-columns // tile)
     padded = np.full((tile_rows * tile, tile_columns * tile), np.nan)
     padded[:rows, :columns] = usage
-    blocks = padded.reshape(tile_rows, tile, tile_columns, tile)
+    return padded.reshape(tile_rows, tile, tile_columns, tile)
+
+
+def tile_max(usage, tile):
+    """Largest usage in each tile of tile x tile gcells; NaN where every gcell is blocked."""
+    blocks = tile_blocks(usage, tile)
     return np.fmax.reduce(np.fmax.reduce(blocks, axis=3), axis=1)
+
+
+def tile_mean(usage, tile):
+    """Mean usage over each tile's gcells that have tracks; NaN where none has."""
+    blocks = tile_blocks(usage, tile)
+    known = ~np.isnan(blocks)
+    count = known.sum(axis=(1, 3))
+    total = np.where(known, blocks, 0).sum(axis=(1, 3))
+    return np.divide(total, count, out=np.full(count.shape, np.nan), where=count > 0)
 
 
 def layer_stats(values):
@@ -375,6 +404,16 @@ def layer_stats(values):
     if values.size == 0:
         return "     n/a      n/a        n/a"
     return f"{100 * values.mean():7.1f}% {100 * np.percentile(values, 99):7.1f}% {int((values > 1).sum()):10d}"
+
+
+def band_shares(values):
+    """Tiles with tracks, and their shares in the colour bands; exactly 100% still counts as 80-100%."""
+    values = values[~np.isnan(values)]
+    band = np.digitize(values, COLOUR_STOPS[1:3])
+    band[values > 1] = len(BANDS) - 1
+    shares = np.bincount(band, minlength=len(BANDS)) / max(values.size, 1)
+    entries = (f"{100 * share:{len(name) + 1}.1f}%" for name, share in zip(BANDS, shares))
+    return f"{values.size:6d}" + "".join(entries)
 
 
 def parse_region(spec):
@@ -400,8 +439,11 @@ def main():
     parser.add_argument("--macro-lef", help=f"LEF of the macro; default {PLATFORM}/lef/MACRO.lef")
     parser.add_argument("--adjustment", type=float, default=0.25, help="capacity reduction per layer")
     parser.add_argument("--tile", type=int, default=4, help="gcells per side of a picture tile")
-    parser.add_argument("--layer", help="draw one signal layer instead of the maximum over all")
-    parser.add_argument("--width", type=int, default=1200, help="about this many pixels across the die")
+    parser.add_argument("--layer", help="draw one signal layer instead of a panel for each")
+    parser.add_argument("--highest", action="store_true",
+                        help="draw the highest usage over each tile's gcells and over all signal layers "
+                             "(or over --layer alone), as older maps did")
+    parser.add_argument("--width", type=int, default=1200, help="about this many pixels across the picture")
     parser.add_argument("--region", action="append", default=[], metavar="NAME:x0,y0,x1,y1",
                         help="named area in um to summarise, may be repeated")
     args = parser.parse_args()
@@ -474,20 +516,39 @@ def main():
         # picture
         worst = np.fmax.reduce(usage, axis=0)
         hot_tiles = tile_max(worst, args.tile)
-        if args.layer:
-            drawn = tile_max(usage[SIGNAL_LAYERS.index(args.layer)], args.tile)
-            title = f"{args.layer} usage, {args.tile}x{args.tile} gcell tiles"
+        drawn_layers = [args.layer] if args.layer else SIGNAL_LAYERS
+        across = 1
+        if len(drawn_layers) > 1 and not args.highest:
+            # Of three across by two down and two across by three down, take the grid whose picture is
+            # nearer square, so that a landscape die goes two across.
+            shapes = {3: 2, 2: 3}
+            across = min(shapes, key=lambda count: abs(math.log(count * columns / (shapes[count] * rows))))
+        room = args.width - 2 * MARGIN - (across - 1) * GAP
+        if room < across:
+            raise InputError(f"--width {args.width} leaves no room for {across} panels across")
+        scale = room / (across * columns)
+        # Below a pixel per tile, gcells are averaged into larger tiles rather than skipped.
+        tile = max(args.tile, math.ceil(1 / scale))
+
+        if args.highest:
+            plane = usage[SIGNAL_LAYERS.index(args.layer)] if args.layer else worst
+            panels = [(None, tile_max(plane, tile))]
+            drawn_name = args.layer or f"{SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[-1]}"
+            label = f"{drawn_name} highest usage, {tile}x{tile} gcell tiles"
         else:
-            drawn = hot_tiles
-            title = f"{SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[-1]} highest usage, {args.tile}x{args.tile} gcell tiles"
-        scale = max(1, args.width // columns)
+            panels = [(f"{layer} {lef_layers[layer]['direction'].lower()}",
+                       tile_mean(usage[SIGNAL_LAYERS.index(layer)], tile)) for layer in drawn_layers]
+            owner = f"{args.layer}'s" if args.layer else "each layer's"
+            label = f"mean usage of {owner} own tracks, {tile}x{tile} gcell tiles, gcells under macros left out"
 
-        def to_pixel(box):
-            x0, x1 = (np.clip((value - die[0]) / size, 0, columns) * scale for value in (box[0], box[2]))
-            y0, y1 = (np.clip((value - die[1]) / size, 0, rows) * scale for value in (box[1], box[3]))
-            return int(x0), int(y0), max(int(x0), int(round(x1)) - 1), max(int(y0), int(round(y1)) - 1)
+        # macro boxes in gcells, fractional
+        index_x = np.arange(columns + 1)
+        index_y = np.arange(rows + 1)
+        macro_gcells = [(np.interp(x0, edges_x, index_x), np.interp(y0, edges_y, index_y),
+                         np.interp(x1, edges_x, index_x), np.interp(y1, edges_y, index_y))
+                        for x0, y0, x1, y1 in macro_boxes]
 
-        write_picture(args.out, drawn, scale, args.tile, columns, rows, macro_boxes, to_pixel, title)
+        write_picture(args.out, panels, across, scale, tile, columns, rows, macro_gcells, label)
     except InputError as error:
         sys.exit(f"congestion_map: error: {error}")
     except OSError as error:
@@ -526,6 +587,16 @@ def main():
     known = hot_tiles[~np.isnan(hot_tiles)]
     print(f"tiles of {args.tile}x{args.tile} gcells over {100 * HOT:.0f}% on any signal layer: "
           f"{int((known > HOT).sum())} of {known.size}")
+
+    print()
+    print(f"tiles of {tile}x{tile} gcells in each colour band, by mean usage of the layer's tracks")
+    print("layer  dir   tiles" + "".join(f"{name:>{len(name) + 2}}" for name in BANDS))
+    for position, layer in enumerate(SIGNAL_LAYERS):
+        direction = lef_layers[layer]["direction"][0]
+        print(f"{layer:<6} {direction:<4} {band_shares(tile_mean(usage[position], tile))}")
+    if args.highest:
+        highest_name = f"{args.layer} highest" if args.layer else "highest"
+        print(f"{highest_name:<11} {band_shares(panels[0][1])}")
     print(f"picture: {args.out}")
 
 
