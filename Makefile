@@ -409,19 +409,35 @@ doc-congestion: $(LAYOUT_DIR)/pictures/congestion.png
 	convert $< -resize 640x -colors 64 PNG8:doc/congestion$(GRADE_SUFFIX).png
 
 # CONTINUOUS INTEGRATION
-# The ring step traces run core_reset and ring_update at 1.0 ns as well as at 1.111 ns. The 1.0 GHz
-# grade's lock is checked too. Release 1.2's two configurations get their lock, design and testbench
-# checks, on the patched copy. Derivative C is placed and gets its lock check and the early sign-off,
-# which takes about seven minutes and so runs on it alone: the 900 MHz grade's release 1.1.1 placement
-# is still built and checked, and make released-check holds its final layout by digest.
-ci: memories bench ring-trace signoff-function layout-ci
-	$(MAKE) layout-ci signoff-early GRADE=c
-	$(MAKE) signoff-lock GRADE=1g
-	$(MAKE) signoff-lock GRADE=c
-	$(MAKE) signoff-bench ECO=eco1
-	$(MAKE) signoff-bench ECO=eco1 GRADE=1g
-	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
-	$(MAKE) check-shapes check-slvt reset-check check-cases
-	$(MAKE) scan-check SCAN_NETLISTS=$(PLACED_NETLIST)
+# Two halves run side by side once the memory list and release 1.2's patched copy are made. The first
+# checks the function and the released grades: the testbench, coverage and mutants on the RTL, the ring
+# step traces of core_reset and ring_update at 1.0 ns as well as at 1.111 ns, each configuration's lock,
+# release 1.2's lock, design and testbench checks on the patched copy, the bench digests, and the
+# 900 MHz grade's release 1.1.1 placement with its equivalence, scan and project checks (make
+# released-check holds that grade's final layouts by digest). The second synthesizes and places the
+# newest layout, the power-recovery configuration (c_lp), proves its netlist equal to the patched RTL
+# and its placement equal to the netlist, shifts its scan chains and runs the early sign-off on it,
+# which takes about eight minutes. Each half runs its own steps one at a time.
+ci: memories
+	$(MAKE) eco-source ECO=eco1
+	$(MAKE) -j2 --output-sync=recurse ci-released ci-newest
 
-.PHONY: doc-picture doc-congestion memories eco-source synth power-breakdown bench-digests bench-digests-write bench-digests-fault check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-bench signoff-lock signoff-early signoff-config signoff signoff-chain-900m eco-cases released-check worst-paths worst-paths-fixture ci
+ci-released:
+	$(MAKE) -j1 bench ring-trace signoff-function layout-ci
+	$(MAKE) -j1 signoff-lock GRADE=1g
+	$(MAKE) -j1 signoff-lock GRADE=c
+	$(MAKE) -j1 signoff-lock GRADE=c_lp
+	$(MAKE) -j1 signoff-bench ECO=eco1
+	$(MAKE) -j1 signoff-bench ECO=eco1 GRADE=1g
+	$(MAKE) -j1 bench-digests ECO=eco1
+	$(MAKE) -j1 equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
+	$(MAKE) -j1 check-shapes check-slvt reset-check check-cases
+	$(MAKE) -j1 scan-check SCAN_NETLISTS=$(PLACED_NETLIST)
+
+ci-newest:
+	$(MAKE) -j1 layout-ci GRADE=c_lp
+	$(MAKE) -j1 equivalence GRADE=c_lp EQ_NETLIST=build/c_lp/layout/scan_stitch.v EQ_NAME=placed
+	$(MAKE) -j1 scan-check GRADE=c_lp SCAN_NETLISTS=build/c_lp/layout/scan_stitch.v
+	$(MAKE) -j1 signoff-early GRADE=c_lp
+
+.PHONY: doc-picture doc-congestion memories eco-source synth power-breakdown bench-digests bench-digests-write bench-digests-fault check-shapes check-macro-spacing check-slvt lef-compare drc-review check-cases signoff-function signoff-bench signoff-lock signoff-early signoff-config signoff signoff-chain-900m eco-cases released-check worst-paths worst-paths-fixture ci ci-released ci-newest
