@@ -26,6 +26,12 @@ function in the chip floorplan's smaller tile, against the requirements, the
 released floorplan, power and pin scripts, the sizing rule and the locked
 limits, with the outline, gaps, pin pitches, densities and run times worked
 out again.
+P1 to P6 come from a reading of the plan for the power recovery of derivative
+C (release 1.4) against the requirements, the earlier findings, the locked
+limits, the release records, the sign-off configurations, the flow settings,
+the CI script, the ingress and memory wrapper RTL, the testbench's workload
+driver, ring host and case, the kit's macro Liberty and the sign-off command's
+help on power.
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +433,75 @@ out again.
        (19 against 20), about 5% more current a pair. No design change.
      - Static drop on VDD and VSS in the derivative's sign-off runs (r19,
        r20).
+   * - P1
+     - The workload run is 10,353 cycles, and its first order waits about
+       6,400 ns for the ring (power-on, a 300-bit frame at 20 ns, the update
+       and a settle) while the testbench drives a random ``ord_data`` with
+       ``ord_valid`` low. A cut of 12.7 mW in that phase alone would meet a
+       whole-run goal of 7 mW with nothing saved in traffic.
+     - high
+     - Power is measured in traffic only, in ``func`` from 7,000 ns to the
+       end of the run, as the locked limits fix it. The whole-run figure is
+       given beside it.
+     - The baseline run and each later run of ``kohala_ob_c_lp`` (r21).
+   * - P2
+     - The plan set a target on 10% of the logic's share after assuming a
+       48 mW macro share; the command adds the 2 mW estimate to each macro's
+       Liberty power, which is clocked every cycle, so the logic's share was
+       unknown, and gating the macros' clocks could meet the target on the
+       model's energy alone.
+     - high
+     - The target is on ``logic_power_mw`` (``power_mw`` less
+       ``macro_power_mw``), recorded by a locked goal. Levers that change only
+       the macros' model power do not count, and none was tried.
+     - ``macro_power_mw`` (109.19 mW) and ``logic_power_mw`` (10.555 mW) read
+       from the baseline run before any lever (r21).
+   * - P3
+     - Only the macro estimate and the bound were locked: a shorter window,
+       another run, the slow corner, a lower supply or an own macro Liberty
+       gives a lower figure with no design change, and a second patch could
+       change the testbench in the build copy.
+     - high
+     - The limits fix the mode and the window; the corner, the run, the
+       supply and the macro views stay as release 1.3 has them, and the
+       configuration sets no other power key. ``make bench-digests`` holds the
+       build copy's testbench, models and cases to release 1.2's by digest.
+     - ``make bench-digests`` in the configuration's sign-off, and its bad
+       case in ``make check-cases`` (a patch that changes one line of the
+       testbench).
+   * - P4
+     - CI took 1,333 and 1,475 s in r20 against a 1,200 s aim, and would run
+       a second patch's bench, mutants and equivalence only in ``make
+       signoff``, hours later.
+     - medium
+     - A second patch would move CI's bench, mutants and equivalence to the
+       newest patched RTL. No RTL patch was made: the lever taken changes
+       synthesis, and CI places the power-recovery layout in place of release
+       1.3's.
+     - CI's time on an idle machine, recorded in the README.
+   * - P5
+     - The flat netlist's combinational cells carry no unit in their names, so
+       a breakdown by unit would rest on a guess, and a 2% tolerance between
+       the flow's report and the command is a third of the expected saving.
+     - medium
+     - The breakdown uses the command's groups and its per-instance table,
+       summed by register group through the fan-in cones, by placement region,
+       for the clock tree and for the hold buffers, and each lever is judged
+       by the command's figure.
+     - ``scripts/power_breakdown.py``, which stops when a table does not add
+       up to the run's total, and its bad case in ``make check-cases`` (r21).
+   * - P6
+     - Release 1.3's clock-pin slew at typical is 56.2 ps against the
+       command's bar of 60 ps, from two leaf nets of bank 2 that cross its
+       east macro column; a tree with fewer and smaller buffers would cross
+       the bar first.
+     - medium
+     - The configuration is held to 45 ps or less at typical. The gated
+       netlist's tree, with the tree builder's own leaves, reads 43.5 ps.
+       Leaves kept off the macro columns were tried and dropped, because the
+       joined leaves reached 91.3 ps.
+     - The clock slew figure of the power-recovery sign-off runs (r21, and
+       the release run).
 
 The testbench runs named above are these.
 

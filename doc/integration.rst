@@ -532,6 +532,101 @@ The tile's static drop, power and sign-off figures are in the block's README,
 and Kohala-OB specification, section Derivative C, derives the tile, the bank
 positions and the area budget.
 
+Power recovery: release 1.4
+---------------------------
+
+Release 1.4 (configuration ``kohala_ob_c_lp``) is derivative C with the clocks
+of 3,372 register bits gated by synthesis. ``make handoff GRADE=c_lp`` builds
+its views into ``build/c_lp/handoff/``, the same files as derivative C's. The
+abstract equals release 1.3's exactly (``make lef-compare GRADE=c_lp``), so
+either release fits the same slot with the same wiring, and the clocks, resets,
+receiver duties, port budgets, scan chains and supply straps are derivative
+C's.
+
+The chip's power plan should carry these figures for each core, at the typical
+corner and 0.7 V, with each macro counted as its kit view plus 2 mW. Traffic
+is the workload run from 7,000 ns to its end, after the ring has loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Power in traffic
+     - 119.7 mW
+     - 117.4 mW
+   * - Supply current in traffic
+     - 171.1 mA
+     - 167.7 mA
+   * - Logic's share in traffic
+     - 10.56 mW
+     - 8.21 mW
+   * - Power over the whole run
+     - 117.9 mW
+     - 115.4 mW
+   * - Logic's share over the whole run
+     - 8.74 mW
+     - 6.19 mW
+
+For 32 cores, release 1.4 takes 75 mW and 107 mA less in traffic than
+release 1.3. The macros' 109.2 mW is an estimate and the same in both.
+
+What else differs is the block's own timing. The new gates sit between the
+clock root and their registers, so insertion on ``clk`` rises to 157.5 to
+308.7 ps at SS and 99.1 to 182.5 ps at FF, against 160.3 to 274.6 and 99.9 to
+163.9 ps. The mean clock arrival at the 470 port registers on ``clk`` is
+292.6 ps at SS and 175.1 ps at FF, and the arrivals lie within 20.8 ps of that
+mean. ``rpt_ready`` now reaches most of the report data registers through the
+enable of their clock gate, so 128 of release 1.3's 598 port registers are
+behind a gate and are not in that count. The models give these port figures,
+in ps from the rising edge at the block's clock pin, as in section Derivative
+C. The figures in this section are from run r21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Interface
+     - Input setup, SS / FF
+     - Input hold, SS / FF
+     - Clock to output, latest, SS / FF
+     - Clock to output, earliest, SS / FF
+   * - Orders
+     - 86.5 / 28.8
+     - 188.4 / 126.3
+     - 615.9 / 329.5
+     - 476.0 / 254.0
+   * - Reports
+     - 261.6 / 131.5
+     - 171.8 / 115.4
+     - 679.8 / 369.1
+     - 407.5 / 229.4
+   * - Book updates
+     - 119.9 / 37.1
+     - 127.6 / 103.8
+     - 596.1 / 328.7
+     - 367.8 / 212.1
+   * - Ring
+     - 476.7 / 228.5
+     - 87.1 / 69.0
+     - 577.6 / 305.2
+     - 490.0 / 265.0
+   * - Scan, chains 0 to 14
+     - 14.2 / -17.0
+     - 177.5 / 117.4
+     - 667.2 / 355.7
+     - 449.3 / 248.6
+   * - Scan, chain 15
+     - -16.2 / -17.5
+     - 118.7 / 88.5
+     - 578.9 / 308.2
+     - 491.1 / 269.8
+
+The block's own sign-off reads setup +54.5 ps at SS and hold +12.8 ps at
+FF. Kohala-OB specification, section Power recovery: derivative C, gives the
+measurement and the breakdown.
+
 Open items
 ----------
 

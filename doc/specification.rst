@@ -1278,3 +1278,129 @@ flat timing has been seen to read a block's hold 4 to 6 ps worse.
      - ``flow/settings.tcl``, then ``flow/grade_c.tcl``
    * - Sign-off configuration
      - ``signoff/kohala_ob_c.toml``
+
+Power recovery: derivative C
+----------------------------
+
+The chip carries 32 cores in derivative C's tile, so each milliwatt of the
+core counts 32 times in the chip's power plan. The power-recovery
+configuration ``kohala_ob_c_lp`` is derivative C with the logic's power in
+traffic cut by at least 10%: the same RTL, testbench, cases, constraints, tile,
+pins and targets, and a netlist of its own. It is built by ``make <target>
+GRADE=c_lp`` into ``build/c_lp/`` and released as 1.4.
+
+Measurement
+~~~~~~~~~~~
+
+The logic's power is the sign-off command's ``power_mw`` less its
+``macro_power_mw`` (figure ``logic_power_mw``). It is measured in ``func`` at
+the typical corner (TT) and 0.7 V, from the activity of the testbench's
+workload run at 1.111 ns, counted from 7,000 ns to the end of the run
+(4,513.1 ns of traffic). The first 6,400 ns or so of that run load the ring
+while no order is offered, so a figure over the whole run would be more than
+half idle. The macros count their kit view and 2 mW each, as in release 1.3,
+and are left out of the target, because no change to the block moves a real
+memory's power.
+
+The baseline is release 1.3's netlist and final layout, measured by
+``kohala_ob_c_lp`` with ``--only power`` in run r21 at commit 7540d67:
+``logic_power_mw`` = 10.555 mW. The target is 90% of it, at most 9.4995 mW,
+and the configuration holds it as a goal of its own.
+
+.. list-table:: Power of one core, release 1.3 and the power-recovery layout
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, in traffic
+     - Power recovery, in traffic
+     - Release 1.3, whole run
+     - Power recovery, whole run
+   * - ``power_mw``
+     - 119.748
+     - 117.404
+     - 117.905
+     - 115.354
+   * - ``macro_power_mw``
+     - 109.193
+     - 109.192
+     - 109.166
+     - 109.166
+   * - ``logic_power_mw``
+     - 10.555
+     - 8.211
+     - 8.739
+     - 6.188
+   * - Supply current at 0.7 V
+     - 171.1 mA
+     - 167.7 mA
+     - 168.4 mA
+     - 164.8 mA
+
+The traffic figures come from run r21 (release 1.3 at commit 7540d67, the
+power-recovery layout at commit b1c50ed). The whole-run figures are those of
+configuration ``kohala_ob_c``, which counts the whole 11,513.1 ns run, on
+release 1.3 (run r20) and on the power-recovery layout (run r21).
+
+Clock gates from synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3, 3,372 register bits in groups of 8 to 64 share an enable that
+synthesis maps to a multiplexer in front of a free-running register, and these
+bits take 3.0 mW of the 10.6 mW. For ``GRADE=c_lp`` synthesis gates the clock
+of every such group with an ``ICGx1_ASAP7_75t_R`` cell instead (78 gates),
+and the RTL's own 158 gates stay as they are. The netlist has 50,742 standard
+cells against 53,002. The scan stage joins each new gate's test enable to the
+scan-enable tree, so that scan shift reaches every register. The registers
+behind a new gate take the gate's delay into their clock arrival, and the
+layout's hold repair at FF with the 20 ps margin pays for it with more hold
+buffers (8,008 against 6,332).
+
+.. list-table:: Logic power in traffic by kind of cell (mW)
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.3
+     - Power recovery
+   * - Clock tree
+     - 3.298 (853 cells)
+     - 2.853 (999 cells)
+   * - Clock gates
+     - 0.181 (158)
+     - 0.344 (236)
+   * - Registers
+     - 4.169
+     - 2.671
+   * - Hold buffers
+     - 0.086 (6,332)
+     - 0.140 (8,008)
+   * - Combinational
+     - 2.821
+     - 2.204
+   * - Logic
+     - 10.555
+     - 8.211
+
+Both columns are sums of the command's per-instance table by
+``scripts/power_breakdown.py`` (``make power-breakdown``) on run r21's power
+runs, and each adds up to the run's ``logic_power_mw``.
+
+.. list-table:: Build inputs of the power-recovery configuration
+   :header-rows: 1
+
+   * - Input
+     - ``GRADE=c_lp``
+   * - Build folder
+     - ``build/c_lp/``
+   * - Sources
+     - the 900 MHz grade's release 1.2 copy, ``build/eco1/source/``
+   * - Netlist
+     - ``build/c_lp/synth/kohala_ob.v``, synthesized from that copy with
+       clock gating of 8 to 64 bits
+   * - Constraints
+     - the 900 MHz grade's, ``constraints/func.sdc`` and
+       ``constraints/flow.sdc``
+   * - Flow settings
+     - ``flow/settings.tcl``, then ``flow/grade_c.tcl`` and
+       ``flow/grade_c_lp.tcl``
+   * - Sign-off configuration
+     - ``signoff/kohala_ob_c_lp.toml``
