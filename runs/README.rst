@@ -265,3 +265,30 @@ follows the table.
      - 0
      - M4.S.2 open (in the macro)
      - die 211.25 x 133.92 um, 53,002 cells
+   * - r21
+     - 7540d67
+     - power baseline: release 1.3's layout, kohala_ob_c_lp --only power; logic 10.555 mW in traffic, target 9.4995 mW
+     -
+     -
+     -
+     -
+     -
+     - die 211.25 x 133.92 um, 53,002 cells
+   * - r21
+     - 910aaca, b1c50ed
+     - power recovery a1: synthesis clock gating, layout routed, power 8.211 mW; development sign-off OPEN on M4.S.2 alone, 9 goals pass
+     - +54.5
+     - 0
+     - +12.8
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 211.25 x 133.92 um, 50,742 cells, 63,694 placed
+   * - r21
+     - a696501
+     - power recovery a2: leaves kept off macro columns; power 8.199 mW, clocks FAIL (slew 91.3 ps at TT), dropped
+     - +30.1 (flow)
+     - 0
+     - +14.3 (flow)
+     - 0
+     -
+     - die 211.25 x 133.92 um, 50,742 cells

@@ -1,5 +1,5 @@
-r21: power baseline and breakdown of derivative C
-=================================================
+r21: power baseline, breakdown and recovery of derivative C
+===========================================================
 
 The power-recovery configuration ``kohala_ob_c_lp`` measures the logic's power in
 traffic: the sign-off command's power check, in ``func`` at the typical corner
@@ -180,3 +180,248 @@ run: 1.6 mW (0.8 to 2.2), from the gated bits' 3.00 mW x 0.9 clock-pin share x
 0.5 enable duty (1.35 mW), half of their leaf nets' 0.77 mW (0.38 mW), less the
 78 gates at about 1.15 uW each (0.09 mW). The enable duty in traffic is the
 unknown.
+
+Measured: one synthesis and layout (attempt a1) at commit 910aaca, built again
+at b1c50ed to the same final DEF. The netlist has 78 new gates and 50,742
+cells (53,002 before); the layout closed at the first try with the flow's setup
+at +41.4 ps and hold at +15.1 ps after routing, and no router violation. The
+command's power run on it::
+
+   signoff run signoff/kohala_ob_c_lp.toml --only power,clocks --out .../a1_power
+
+``PASS power 4 of 4``, ``PASS clocks 16 of 16``: ``power_mw`` 117.404,
+``macro_power_mw`` 109.192, **logic_power_mw 8.211 mW**, 2.344 mW (22.2%)
+below the baseline, against 1.6 mW expected, and 1.288 mW inside the target.
+Clock-pin slew at TT is 43.5 ps (release 1.3: 56.2 ps).
+
+.. list-table:: Logic in traffic by kind (mW), from ``make power-breakdown``
+   :header-rows: 1
+
+   * - Kind
+     - Baseline
+     - Attempt a1
+     - Change
+   * - clock tree
+     - 3.298 (853 cells)
+     - 2.853 (999 cells)
+     - -0.445
+   * - clock gates
+     - 0.181 (158)
+     - 0.344 (236)
+     - +0.163
+   * - registers
+     - 4.169
+     - 2.671
+     - -1.498
+   * - hold buffers
+     - 0.086 (6,332)
+     - 0.140 (8,008)
+     - +0.054
+   * - combinational
+     - 2.821 (44,662)
+     - 2.204 (42,913)
+     - -0.617
+   * - logic
+     - 10.555
+     - 8.211
+     - -2.344
+
+The registers' clock pins gave the most (1.50 mW) and the gated leaf nets
+0.45 mW, as expected. The combinational cells gave 0.62 mW that the estimate
+left out: the multiplexers that held the gated bits' values are gone (1,749
+fewer cells). By region the north band went from 7.51 to 6.39 mW. Against the
+saving stand the new gates (0.16 mW) and 1,676 more hold buffers (0.05 mW): a
+register behind a new gate gets its clock one gate delay later, and the scan
+path into it from a neighbour on the free clock needs more delay at FF.
+
+Attempt a2: leaves kept off the macro columns (not taken)
+---------------------------------------------------------
+
+Expected beforehand: no saving (+0.05 mW more tree), for a lower clock-pin
+slew. The a1 tree has 96 leaf nets with registers on both sides of a macro
+column. The tree stage moved the far-side registers of each to the nearest
+leaf of the same root on their side, or to a copy of the leaf buffer (307
+registers, 79 joins, 18 copies), commit a696501. Measured: ``logic_power_mw``
+8.199 mW (-0.012 mW against a1), but ``FAIL clocks``: 129 register clock pins
+over the command's 60 ps at TT, the worst 91.3 ps at
+``u_ingress.iss_order0[24]`` on a joined leaf, and the flow's setup fell to
++30.1 ps. A joined leaf drives up to 32 registers and no repair resizes its
+buffer after the move. The option was dropped (commit b1c50ed), and a1 is the
+layout of the configuration.
+
+Levers not tried
+----------------
+
+With a1 inside the target by 1.29 mW, these were left out, each for the reason
+given:
+
+- Hold repair with fewer cells: all 8,008 hold buffers take 0.140 mW, so the
+  lever can save at most that.
+- LVT to RVT after routing: the logic's LVT leakage is 0.019 mW at TT.
+- Short routes for the price broadcast: the level arrays' cones take 0.04 to
+  0.06 mW each.
+- No RTL change was made, so ``eco/`` has release 1.2's patch only.
+- The region budgets were read again from the new layout (below), but the
+  inner gaps were not given blockages or regions of their own.
+
+Region budget from the new layout
+---------------------------------
+
+``scripts/region_budget.py`` on the placed and routed DEFs of release 1.3 and
+a1 (standard cells and taps, fill apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area um²
+     - Release 1.3 placed
+     - Release 1.3 routed
+     - a1 placed
+     - a1 routed
+   * - north band
+     - 12,292
+     - 57.9%
+     - 62.0%
+     - 58.6%
+     - 63.8%
+   * - bank channels 0 to 3
+     - 550 each
+     - 42 to 57%
+     - 46 to 66%
+     - 25 to 56%
+     - 29 to 68%
+   * - gap 0-1
+     - 574
+     - 61.6%
+     - 71.2%
+     - 59.4%
+     - 69.0%
+   * - gap 1-2 (middle)
+     - 574
+     - 62.5%
+     - 70.5%
+     - 57.4%
+     - 70.8%
+   * - gap 2-3
+     - 574
+     - 40.5%
+     - 41.9%
+     - 41.1%
+     - 44.3%
+
+The gated netlist places about 220 um² less in the four bank channels (the
+banks' read-data registers are among the gated bits) and about 80 um² more in
+the north band. The two inner gaps stay near 70% after routing, where repair
+and hold buffers add 10 to 13 points to the placement's. Global route left 2
+gcell edges over the adjusted capacity in a1, all with free tracks, and the
+router ended with no violation, so the gaps were left to the placer in this
+release.
+
+Whole run
+---------
+
+Configuration ``kohala_ob_c``, which counts the whole 11,513.1 ns, on a1
+(``--only power -D synth=build/c_lp/synth -D layout=build/c_lp/layout``):
+``power_mw`` 115.354, ``macro_power_mw`` 109.166, logic 6.188 mW, against
+117.905, 109.166 and 8.739 mW for release 1.3 (r20), 2.551 mW (29.2%) less.
+The whole run saves more than traffic because the gated registers hold still
+while the ring loads.
+
+Congestion map
+--------------
+
+``scripts/congestion_map.py`` now draws each signal layer's use of its own
+tracks, a panel a layer, with the mean over each tile of 4 by 4 gcells
+(``doc/congestion_c.png`` for release 1.3, ``doc/congestion_c_lp.png`` for a1).
+Release 1.3's map has the tiles in every colour band on M2 to M4: on M3, the
+vertical layer that crosses the bank row, 39.0% of tiles are under 50%, 31.3%
+at 50 to 80%, 22.2% at 80 to 100% and 7.5% over 100%, the last in the columns
+between macros and at the ingress. On a1, M3 has 6.8% over 100%. M5 to M7 stay
+under 50% in 92 to 99% of tiles in both.
+
+Released layouts rebuilt
+------------------------
+
+On this machine the flow at b1c50ed rebuilt release 1.1.1's two final DEFs to
+r16's digests, and release 1.2's two and release 1.3's with digests that begin
+as r18 and r20 recorded them (``ace9f135``, ``adfaa02a``, ``558db884``).
+``handoff/release-1.2/final_def.sha256`` and
+``handoff/release-1.3/final_def.sha256`` hold them in full, and ``make
+released-check`` checks all five.
+
+Development sign-off
+--------------------
+
+The whole configuration on a1, as built at b1c50ed::
+
+   signoff run signoff/kohala_ob_c_lp.toml -j 6 --record --out .../dev_full
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 1230 s
+           fail rule/M4.S.2: 242 of 'Min. horizontal spacing between M4 : 40nm' ...
+           [open: tool: every marker lies inside fakeram7_128x64 ...]
+   PASS  mutants      2 of 2 items passed, 1388 s
+           note: survivor 101 (control): ... ins_onehot[5] stuck at 0 ...
+           note: survivor 105 (control): ... u_core_reset_sync.stage2 stuck at 1 ...
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN kohala_ob_c_lp (not signed off): 27 passed; open: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (r20)
+     - a1 (this run)
+   * - setup slack, func, SS
+     - +42.8 ps
+     - +54.5 ps
+   * - hold slack, func, FF / SS
+     - +16.4 / +46.4 ps
+     - +12.8 / +43.5 ps
+   * - clock-pin slew, TT
+     - 56.2 ps
+     - 43.5 ps
+   * - clock skew, port skew
+     - 40.6, 15.5 ps
+     - 53.8, 21.3 ps
+   * - static drop
+     - 0.49%
+     - 0.49%
+   * - synthesized, placed cells
+     - 53,002, 63,543
+     - 50,742, 63,694
+   * - wire
+     - 483,914 um
+     - 477,899 um
+   * - ``logic_power_mw``
+     - 10.555 (baseline)
+     - 8.211
+
+Hold at FF is the one margin that moved the wrong way: 12.8 ps, inside the
++10 ps bound. The five worst hold endpoints at FF are scan inputs, the worst
+``u_report_queue.g_entry[7].entry[41]`` fed from ``rpt_data[11]`` (12.8 ps),
+and the five worst setup endpoints at SS start at the engines' ``f_book``
+(54.5 ps) and at ``rpt_ready`` (63.9 ps), from ``make worst-paths``. Whether
+the worst hold endpoints sit behind a new clock gate was not traced. The two
+control survivors are release 1.2's, answered by ``make mutant-check``.
+After the run the project's checks passed on this layout: the withdrawn
+shape, the four-state reset run, scan shift through all 16 chains (11,538
+flops traced), the macro-gap stand-in on all 242 markers, the SLVT share, the
+floorplan check with this configuration's targets, and the bench digests.
+``make handoff GRADE=c_lp``, its model read-back (every figure within 0.61 ps
+of the block's) and ``make lef-compare GRADE=c_lp`` against release 1.3's
+abstract passed too.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of b58d6e2, with an empty home folder, on an
+otherwise idle machine: exit 0 in 675 s. The second half placed the
+power-recovery layout, proved its netlist against the patched RTL and its
+placement against the netlist, shifted its 16 chains and ran its early
+sign-off (``SIGNOFF PARTIAL kohala_ob_c_lp ... 5 passed``, 183 s for the
+timing checks). Every project check's bad case failed as it must, the bench
+digests' among them.

@@ -67,6 +67,24 @@ kohala_ob_c,setup_slack_ns,0.042794
 kohala_ob_c,synth_cells,53002
 kohala_ob_c,timed_endpoints,50326
 kohala_ob_c,wire_length_um,483914
+kohala_ob_c_lp,bench_alternating_orders_per_cycle,1
+kohala_ob_c_lp,bench_cycles,10353
+kohala_ob_c_lp,bench_report_latency_cycles,7
+kohala_ob_c_lp,bench_same_instrument_orders_per_cycle,0.503
+kohala_ob_c_lp,cell_area_um2,9732.67
+kohala_ob_c_lp,core_area_um2,26817.9
+kohala_ob_c_lp,die_area_um2,28290.3
+kohala_ob_c_lp,excepted_endpoints,1244
+kohala_ob_c_lp,exceptions,8
+kohala_ob_c_lp,hold_slack_ns,0.01276
+kohala_ob_c_lp,logic_power_mw,8.21138
+kohala_ob_c_lp,max_delays_ns,1.111
+kohala_ob_c_lp,period_ns,1.111
+kohala_ob_c_lp,power_mw,117.404
+kohala_ob_c_lp,setup_slack_ns,0.054516
+kohala_ob_c_lp,synth_cells,50742
+kohala_ob_c_lp,timed_endpoints,50478
+kohala_ob_c_lp,wire_length_um,477899
 kohala_ob_eco1,bench_alternating_orders_per_cycle,1
 kohala_ob_eco1,bench_cycles,10353
 kohala_ob_eco1,bench_report_latency_cycles,7
