@@ -581,7 +581,8 @@ mean. ``rpt_ready`` now reaches most of the report data registers through the
 enable of their clock gate, so 128 of release 1.3's 598 port registers are
 behind a gate and are not in that count. The models give these port figures,
 in ps from the rising edge at the block's clock pin, as in section Derivative
-C. The figures in this section are from run r21.
+C. The figures in this section are from run r21, and the release run r22
+gave them again on the same layout.
 
 .. list-table::
    :header-rows: 1

@@ -292,3 +292,21 @@ follows the table.
      - 0
      -
      - die 211.25 x 133.92 um, 50,742 cells
+   * - r22
+     - d3d43c0
+     - release 1.4: make signoff from a clean checkout, all six configurations; the five released ones give r20's verdicts and figures
+     - as r20
+     - 0
+     - as r20
+     - 0
+     - M4.S.2 open (in the macro)
+     - as r20
+   * - r22
+     - d3d43c0
+     - release 1.4, power recovery: OPEN on M4.S.2 alone, 9 goals pass, logic 8.211 mW, layout equal to r21's; hand-off, read-back, lef-compare; --release FAIL on M4.S.2 alone, record 20 of 20
+     - +54.5
+     - 0
+     - +12.8
+     - 0
+     - M4.S.2 open (in the macro)
+     - die 211.25 x 133.92 um, 50,742 cells, 63,694 placed
