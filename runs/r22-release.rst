@@ -156,7 +156,9 @@ Continuous integration
 CI was timed in r21 in a fresh clone of b58d6e2: exit 0 in 675 s on an
 otherwise idle machine. Between b58d6e2 and d3d43c0 only documents, pictures, run
 records, ``runs/signoff.csv`` and the tools' README changed, and CI was not
-run again on d3d43c0.
+run again on d3d43c0. After the records of this run, CI passed again in a
+fresh clone of 4bc6760, also alone on the machine, in 799 s; the 124 s
+between the two runs were not traced to a step, since the log has no times.
 
 Hand-off
 --------
