@@ -115,7 +115,9 @@ the insertion delay given in the Liberty model.
 flops each, so each clock must run while its reset is low. The chip top holds
 ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``ring_clk`` cycles, and
 ``ring_rst_n`` for at least 8 ``ring_clk`` cycles. Either reset may be applied
-alone.
+alone. ``ring_clk`` may stop while both resets are high. It must run while
+either reset is low, and a commit held through a core reset is made only at
+its edges.
 
 * After a core reset alone, both instruments are disabled. The host commits
   the configuration again with one ``ring_update`` pulse, since the chain
@@ -129,7 +131,7 @@ alone.
 * After both resets, the host shifts a full frame and commits it.
 
 At power-up both resets must be asserted together, and ``rst_n`` must stay low
-until ``ring_rst_n`` has been low for at least 2 ``ring_clk`` edges. The ring's
+until ``ring_rst_n`` has been low for at least 3 ``ring_clk`` edges. The ring's
 shadow, its valid bit, its commit flag and its held commit power up in an
 unknown state, and a core that leaves reset before the ring reset has cleared
 them could take a random commit of a random frame. The usual start-up order
@@ -372,7 +374,9 @@ The block has 16 scan chains. Chain *i* runs from ``scan_in[i]`` to
 ``scan_en`` at 1. The flow writes a chain list with each chain's length and
 polarity, because the ASAP7 scan flop has an inverted output only. The macros
 are not on the chains. ``test_mode`` opens all clock gates in the block and
-must be 0 in functional operation, as must ``scan_en``.
+must be 0 in functional operation, as must ``scan_en``. After ``shift``, the
+host applies both resets as at power-up, then shifts and commits a frame,
+before ``func`` traffic.
 
 The 1.0 GHz grade
 -----------------

@@ -138,7 +138,7 @@ Orders
 ------
 
 The core takes a record on a rising ``clk`` edge at which ``ord_valid`` and
-``ord_ready`` are both high, and that edge is cycle 0 of the order.
+``ord_ready`` are both high, and that edge ends cycle 0 of the order.
 ``ord_ready`` comes from a register and does not depend on ``ord_valid`` in the
 same cycle. A record that is offered and not taken may be changed or
 withdrawn. ``ord_ready`` falls when the skid buffer fills, which happens while
@@ -188,8 +188,9 @@ Reports
 
 The receiver takes a report on a rising ``clk`` edge at which ``rpt_valid``
 and ``rpt_ready`` are both high. Once ``rpt_valid`` is high, it stays high and
-``rpt_data`` stays unchanged until the report is taken. ``rpt_data`` is
-undefined while ``rpt_valid`` is low. ``rpt_ready`` may change in any cycle.
+``rpt_data`` stays unchanged until the report is taken or a core reset begins.
+``rpt_data`` is undefined while ``rpt_valid`` is low. ``rpt_ready`` may change
+in any cycle.
 
 .. list-table:: Report record (``rpt_data``)
    :header-rows: 1
@@ -434,9 +435,8 @@ run while the reset is low.
 
 The logic behind each port is reset synchronously, so the port registers take
 their reset values at the edge that ends the first cycle in reset.
-``ord_ready``, ``rpt_valid`` and ``tob_valid`` are low from the second cycle in
-reset to the first cycle after it. An order taken at the edge that ends the
-first cycle in reset is discarded with the orders in the ingress.
+``ord_ready``, ``rpt_valid`` and ``tob_valid`` are low from the first cycle in
+reset to the first cycle after it.
 ``tob_credit`` is ignored in each cycle in which the core is in reset, and
 ``ring_shift`` and ``ring_update`` are ignored in each cycle in which the ring
 is in reset.
@@ -462,7 +462,9 @@ a core reset is not lost.
 * A ``ring_update`` pulsed 2 or more ``ring_clk`` cycles before ``rst_n`` falls
   is committed before the reset, which then clears the configuration.
 * The outcome of a ``ring_update`` in the 2 ``ring_clk`` cycles before
-  ``rst_n`` falls is free, and the host avoids it.
+  ``rst_n`` falls is free, and the host avoids it. A commit held through a
+  core reset counts, for this rule, as an update at the edge that makes it,
+  the third or fourth ``ring_clk`` edge after ``rst_n`` rises.
 
 A commit captured after a core reset finds the configuration registers clear,
 so it requests no flush.

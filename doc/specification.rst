@@ -247,8 +247,10 @@ is 48.
 Pipeline
 --------
 
-Cycles count from the rising ``clk`` edge at which ``ord_valid`` and
-``ord_ready`` are both high (cycle 0).
+Cycle 0 is the cycle that ends with the rising ``clk`` edge at which
+``ord_valid`` and ``ord_ready`` are both high, and cycle *n* ends *n* edges
+later, so the receiver takes a report of cycle 6 at the sixth edge after the
+order's.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +334,7 @@ instrument left them.
   quantity left and the new best opposite level still crosses.
 * The residual of a limit order rests at its own price. It joins the tail of a
   level of equal price or inserts a new level. If the level already holds
-  ``DEPTH`` orders, or the book is full and the price is not better than its
+  ``DEPTH`` orders, or the book is full and the price is worse than its
   worst level, the residual is cancelled (FILL_CANCEL after fills, a REJECT
   with reason 6 or 7 without).
 * A limit order that would insert a new level into a full side at a price
@@ -470,9 +472,11 @@ one PURGE report a cycle, oldest first, and the new level then takes the
 evicted level's region. An order that evicts after fills holds its FILL_REST
 report until after the PURGE reports.
 
-A flush reads out the orders of both books at one per cycle, with one PURGE
+A flush reads out the orders of each book at one per cycle, with one PURGE
 report each, while the engine holds ``eng_ready`` low. It starts once the
-orders already dispatched to the engine have finished. An order enters F only
+orders already dispatched to the engine have finished. The ask book's reads
+start after the bid book's last PURGE, so two cycles without a report lie
+between the books. An order enters F only
 when ``rq_hold`` was low three cycles before, so its first F cycle is not
 paused. From the third cycle after ``rq_hold`` rises the engine pauses sweeps
 and purges, and a paused sweep or purge refills its reads in two cycles before
@@ -709,10 +713,10 @@ drain starts again. A commit with the shadow valid bit clear is ignored, and
 so is a commit pulse while the core is in reset.
 
 A flush empties both books of its instrument with one PURGE report per resting
-order, one per cycle (bid book first, then ask, best level first, oldest first
-within a level). Orders dispatched to the engine before the flush request
-finish first, and orders for that instrument after it wait until the flush
-ends. A capture that changes only the band or the tick leaves resting orders in
+order, one per cycle within a book (bid book first, then the ask book two
+cycles later, best level first, oldest first within a level). Orders
+dispatched to the engine before the flush request finish first, and orders for
+that instrument after it wait until the flush ends. A capture that changes only the band or the tick leaves resting orders in
 place. A flush is requested only for an instrument that was enabled, since a
 disabled instrument holds no orders.
 
@@ -741,7 +745,9 @@ At the host's ports this gives one rule. An update pulsed at or after the
 falling edge of ``rst_n`` takes effect after the core reset, and one pulsed 2
 or more ``ring_clk`` cycles before that edge takes effect before it and is
 cleared by it. Only an update in the 2 ``ring_clk`` cycles before ``rst_n``
-falls has a free outcome, and the host avoids it. ``rst_n`` must be low for at
+falls has a free outcome, and the host avoids it. A commit held through a core
+reset counts, for this rule, as an update at the edge that makes it, the third
+or fourth ``ring_clk`` edge after ``rst_n`` rises. ``rst_n`` must be low for at
 least 3 ``ring_clk`` cycles, so that the ring sees every core reset. The
 configuration registers are clear when a held commit is captured, so it
 requests no flush.
@@ -763,9 +769,10 @@ the tops and the credit counter, and clears the configuration registers, so
 both instruments are disabled until the next ring update commits, which may
 come during the reset. The shadow is not touched. A ring reset alone clears
 the chain, the shadow, its valid bit, the commit flag and any held commit, and
-the core keeps trading on its committed configuration. The ports accept no transfer from the second cycle in reset
-until the logic behind them leaves reset. The port-level rules for each reset
-are in Kohala-OB interface, section Resets.
+the core keeps trading on its committed configuration. The ports accept no
+transfer from the first cycle in reset until the logic behind them leaves
+reset. The port-level rules for each reset are in Kohala-OB interface, section
+Resets.
 
 Modes and clock gating
 ----------------------
