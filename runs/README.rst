@@ -310,3 +310,12 @@ follows the table.
      - 0
      - M4.S.2 open (in the macro)
      - die 211.25 x 133.92 um, 50,742 cells, 63,694 placed
+   * - r23
+     - 7d4adee
+     - the tool: row tried again: release 1.1.1's 900 MHz layout rebuilt (final DEF equal to its digest), --only drc
+     -
+     -
+     -
+     -
+     - M4.S.2 open (238 markers, in the macro)
+     - as r16
